@@ -1,0 +1,33 @@
+// Behavioural model of the 64x64 register file macro, with its LEF pin names.
+module fakeregfile_64x64 (
+  input  wire        rclk,
+  input  wire        wclk,
+  input  wire        ren_in,
+  input  wire [5:0]  raddr_in,
+  output reg  [63:0] rdata_out,
+  input  wire        wen_in,
+  input  wire [5:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in
+);
+
+  reg [63:0] memory [0:63];
+
+  // WRITE
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // READ
+  // A read of the word written at the same edge is unknown, and so is the data after a cycle without a read.
+  always @(posedge rclk) begin
+    if (ren_in && !(wen_in && waddr_in == raddr_in)) begin
+      rdata_out <= memory[raddr_in];
+    end else begin
+      rdata_out <= {64{1'bx}};
+    end
+  end
+
+endmodule
