@@ -46,9 +46,12 @@ A core reset alone (``rst_n`` low, ``presetn`` high):
   and egress pipelines;
 * sets the four gateway credit counters to 0. Credit pulses seen during the
   reset are ignored;
-* holds ``cls_ready`` low and every ``gwN_valid`` low, from the edge that
-  samples ``rst_n`` low until the reset has been released and the ingress
-  credits are loaded. ``cls_hold`` is held high for all beams for the same time;
+* holds ``cls_ready`` low and every ``gwN_valid`` low, from the third edge
+  after ``rst_n`` falls (the synchronizer's depth) until 4 to 5 cycles after
+  the release. ``cls_hold`` is high for all beams over the same time and falls
+  about 4 cycles after ``cls_ready`` rises. A classifier transfer taken in the
+  first two cycles after ``rst_n`` falls is dropped by the reset, like every
+  other descriptor held in the design;
 * makes every APB access that is started, or still waits on the core, while
   the core is in reset complete with ``pslverr`` high and no effect.
 
@@ -165,7 +168,9 @@ gateway, and runs on across remaps.
 Classifier port
 ---------------
 
-The classifier may offer one descriptor every cycle. ``cls_ready`` comes from
+The classifier may offer one descriptor every cycle. The design does not
+need ``cls_valid`` to stay high until the descriptor is taken, so an offer
+that has not been taken may be withdrawn or changed. ``cls_ready`` comes from
 a flop that looks at a two-entry skid buffer, so it may fall in the cycle
 after a transfer, and the design still takes the descriptor offered in that
 cycle if ``cls_valid`` was high while ``cls_ready`` was high. ``cls_ready``
@@ -183,6 +188,7 @@ Occupancy cap and hold
 Each beam may hold up to ``OCC_CAP`` descriptors (default 128). ``cls_hold[b]``
 is high while beam ``b`` holds ``OCC_CAP - 32`` or more descriptors, or while
 the pool of its partition has 32 or fewer free slots, or during a core reset.
+A slot reserved as the empty tail of a queue counts as used.
 The classifier must send no descriptor of beam ``b`` from the second cycle
 after it sees ``cls_hold[b]`` high. A descriptor that arrives for a beam at or
 above its cap is still stored, never dropped; the margin of 32 covers every
@@ -197,13 +203,18 @@ Each gateway port carries at most one descriptor per cycle, and only while it
 has credit. The port's credit counter (8 bits) starts at 0 after a core reset.
 Software loads it by writing ``GW_CREDIT[N]`` with the number of free entries
 in the gateway's buffer, once that gateway has drained. Each ``gwN_credit``
-pulse adds one, each descriptor sent takes one. The design never sends on a
+pulse adds one, each descriptor sent takes one, and the count saturates at
+255. A pulse counts 2 cycles after it is sampled. The design never sends on a
 port with no credit.
 
-A descriptor reaches its gateway port exactly 5 cycles after its partition
-decides to serve it (the limit is 6). The latency is the same for every
-partition, so every descriptor that a beam sends before a remap commit leaves
-before any that it sends after it.
+A partition decides which beam serves a grant in the cycle in which it
+samples the grant, with the active map of that cycle. The descriptor is at
+the gateway port exactly 6 cycles after that decision cycle (the limit is 6).
+The latency is the same for every partition, so every descriptor that a beam
+sends before a remap commit leaves before any that it sends after it. With the
+commit active from 4 cycles after the strobe, the first descriptor decided
+under the new map is at its port 10 cycles after the edge that samples
+``sf_strobe``.
 
 With every partition backlogged and every port holding credit, the four ports
 together carry at least 3,960 descriptors per 1,000 cycles. This holds for any
@@ -225,7 +236,7 @@ An ACM update sets the beam's MODCOD index and recomputes its capacity from
 the efficiency table and the beam's symbol rate. The new capacity applies at a
 later superframe strobe, without any software action, as `Commit`_ describes.
 Two updates for the same beam in consecutive cycles are both taken; the later
-one wins.
+one wins. During a core reset ``acm_valid`` and ``sf_strobe`` are ignored.
 
 Commit
 ------
@@ -235,15 +246,16 @@ burst allowance) and then sets ``CTRL.COMMIT``. The design then recomputes
 every beam's capacity from the shadow values and loads the partitions'
 shadow registers. At the first superframe strobe at which this load is
 complete and every partition has been awake for the wake round trip, the
-design issues the commit. Every partition copies its shadow registers to its
+design issues the commit. The load takes about 160 cycles and always ends
+within 256 cycles of the write to ``CTRL``. Every partition copies its shadow registers to its
 active registers in the same cycle, 4 cycles after the edge that samples
 ``sf_strobe`` (the limit is 5). ``CTRL.COMMIT`` reads 1 until that copy and
 then 0, and ``COMMIT_COUNT`` increments.
 
 A commit applies exactly the shadow writes that completed before
-``CTRL.COMMIT`` was set. While ``CTRL.COMMIT`` is 1, a write to a shadow table,
-to the efficiency table or to ``CTRL.COMMIT`` completes with ``pslverr`` high
-and has no effect.
+``CTRL.COMMIT`` was set. While ``CTRL.COMMIT`` is 1, any write to a shadow table,
+to the efficiency table or to ``CTRL`` completes with ``pslverr`` high and has
+no effect.
 
 An ACM update that arrives while no software commit is pending is computed
 with the active symbol rate, and one that arrives while one is pending with
@@ -466,4 +478,7 @@ Partition configuration addresses:
      - 16
 
 Other addresses are ignored. After a reset every shadow and active register
-holds the reset value of its APB register, and every capacity is 0.
+of a partition holds 0, except the cap (128), the burst allowance (4096) and
+the inverse weights (256). A partition does not know its own index, so its
+map differs from the top's reset map until the first commit. This has no
+effect, because every capacity is 0 until then and no beam is eligible.

@@ -40,7 +40,7 @@ The rules:
   idle.
 * **Activation.** When an enqueue makes an idle queue backlogged and no
   service of that queue is still waiting for its ``F``, ``T_q`` becomes
-  ``max(v_b, T_q)``, which is ``T_q`` itself because of the sweep below. An
+  ``max(v_b, T_q)``, compared modulo 2^32 as below. An
   enqueue into a queue whose last service is still in the tag pipeline
   computes no start tag: the service decides, as above.
 * **Sweep.** Every cycle, one class per beam, in rotation, is examined. If it
