@@ -1,0 +1,71 @@
+# DESIGN
+export DESIGN_NAME = rideau_sched
+export DESIGN_NICKNAME = rideau_sched
+export PLATFORM = asap7
+
+# LIBRARIES
+# The partition is a block here, with the abstract and the timing views of its last database.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export PARTITION_VIEWS ?= $(WORK_HOME)/views/sched_part
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/sched_part.lef
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/sched_part_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/sched_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/sched_part_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# The platform sets DONT_USE_CELLS after this file, so it is overridden here, with DFFHQx4, which has no scan twin.
+# The kit's delay cells (HB*xp67) stay barred until hold repair, since setup repair would string them as buffers.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+export DONT_USE_CELLS
+
+# SYNTHESIS
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+export SDC_FILE = constraints/rideau_sched_func.sdc
+export SYNTH_BLACKBOXES = sched_part
+export SYNTH_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+export SYNTH_EFFORT = high
+export SYNTH_LEAK_PRICE = 0.3
+export ADDER_MAP_FILE =
+export SCAN_EN_FREE = 1
+
+# FLOORPLAN
+# Two partition copies and the spine across, four pair rows with three channels and the two end caps down.
+PARTITION_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PARTITION_VIEWS)/sched_part.lef 2>/dev/null)
+export PARTITION_WIDTH = $(word 1,$(PARTITION_SIZE))
+export PARTITION_HEIGHT = $(word 2,$(PARTITION_SIZE))
+export SPINE_WIDTH = 30.24
+export CHANNEL_HEIGHT = 10.26
+export END_CAP_HEIGHT = 30.24
+export CORE_MARGIN = 2.16
+# The core is rounded up to whole sites (0.054 um) and rows (0.27 um).
+CORE_WIDTH = $(shell awk 'BEGIN { w = 2 * $(PARTITION_WIDTH) + $(SPINE_WIDTH); n = int(w / 0.054); if (n * 0.054 < w - 1e-6) n++; printf "%.3f", n * 0.054 }')
+CORE_HEIGHT = $(shell awk 'BEGIN { h = 4 * $(PARTITION_HEIGHT) + 3 * $(CHANNEL_HEIGHT) + 2 * $(END_CAP_HEIGHT); n = int(h / 0.27); if (n * 0.27 < h - 1e-6) n++; printf "%.3f", n * 0.27 }')
+export DIE_AREA = 0 0 $(shell awk 'BEGIN { printf "%.3f %.3f", $(CORE_WIDTH) + 2 * $(CORE_MARGIN), $(CORE_HEIGHT) + 2 * $(CORE_MARGIN) }')
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
+                   $(shell awk 'BEGIN { printf "%.3f %.3f", $(CORE_WIDTH) + $(CORE_MARGIN), $(CORE_HEIGHT) + $(CORE_MARGIN) }')
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+
+# MACRO PLACEMENT
+export MACRO_PLACEMENT_TCL = flow/rideau_sched/macro_place.tcl
+export POST_MACRO_PLACE_TCL = flow/rideau_sched/pins.tcl
+export MACRO_PLACE_HALO = 1 1
+
+# TAPS
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# POWER GRID
+export PDN_TCL = flow/rideau_sched/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export SCAN_FIRST_CHAIN = 8
+export SCAN_CHAINS = 8

@@ -1,0 +1,59 @@
+# DESIGN
+export DESIGN_NAME = sched_part
+export DESIGN_NICKNAME = sched_part
+export PLATFORM = asap7
+
+# LIBRARIES
+# LVT comes first, so it gives the flops and clock buffers. SLVT is capped at a quarter of the cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# The platform sets DONT_USE_CELLS after this file, so it is overridden here, with DFFHQx4, which has no scan twin.
+# The kit's delay cells (HB*xp67) stay barred until hold repair, since setup repair would string them as buffers.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+export DONT_USE_CELLS
+
+# SYNTHESIS
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+export SDC_FILE = constraints/sched_part_func.sdc
+export SYNTH_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+export SYNTH_EFFORT = high
+export SYNTH_LEAK_PRICE = 0.3
+export ADDER_MAP_FILE =
+export SCAN_EN_FREE = 1
+
+# FLOORPLAN
+# The outline was set from the first synthesis: 7,048 um2 of cells and macros at 52% in a 1.5:1 core,
+# 1,760 sites by 528 rows, with a 1.08 um margin all round. The top places the copies by this outline.
+export DIE_AREA = 0 0 97.2 144.72
+export CORE_AREA = 1.08 1.08 96.12 143.64
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+export IO_CONSTRAINTS = flow/sched_part/pins.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+
+# MACRO PLACEMENT
+export MACRO_PLACEMENT_TCL = flow/sched_part/macro_place.tcl
+export MACRO_PLACE_HALO = 1 1
+
+# TAPS
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# POWER GRID
+export PDN_TCL = flow/sched_part/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export SCAN_CHAINS = 8
