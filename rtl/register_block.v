@@ -42,7 +42,7 @@ module register_block (
   input  wire [31:0]  credit_count
 );
 
-  localparam [3:0]  NUM_CLASSES = 4'd8;
+  localparam [3:0]  NUM_CLASSES = 4'd7;
   localparam [31:0] ID_VALUE    = {16'h5253, 12'd0, NUM_CLASSES};
 
   localparam [3:0] REGION_REGISTERS   = 4'd0;

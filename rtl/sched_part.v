@@ -1,6 +1,6 @@
 // Scheduler partition for eight beams, hardened once and placed eight times.
 module sched_part #(
-  parameter NUM_CLASSES = 8
+  parameter NUM_CLASSES = 7
 ) (
   input  wire        clk,
   input  wire        rst_n,
