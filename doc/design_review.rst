@@ -31,7 +31,7 @@ stalls without loss, and low where only margin is at stake.
        entry that lands first. Field write masks give the tail to the enqueue
        side and the head to the dequeue side. Reads and pending writes both
        take forwarded values of the shared count.
-     - pending
+     - Bench ``queues``, ``queues_enqueue_beside_dequeue``; unit bench of the queue engine; queue pipeline model, which fails with the forwarding switch off
    * - DR-2
      - An idle class keeps an old finish tag while another class moves
        ``v_b`` by 1.5 x 2^31. Modulo 2^32 the old tag reads as ahead, so the
@@ -40,14 +40,14 @@ stalls without loss, and low where only margin is at stake.
      - Every queue's tag is held in the selector's flops and idle tags are
        clamped up to ``v_b`` by a sweep, one class per beam per cycle. One
        service adds less than 2^30.
-     - pending
+     - Bench ``queues``, ``queues_idle_tag_after_wrap``; partition unit bench against unbounded tags
    * - DR-3
      - Grants on a fixed cycle parity. Identical partitions reset together
        all sit on one parity, so four ports carry two descriptors per cycle.
      - high
      - A partition takes a grant on either parity, at most one every two
        cycles. The allocator masks last cycle's grantee.
-     - pending
+     - Bench ``workload``, ``workload_contiguous_map`` and ``workload_alternate_map``: 4,000 per 1,000 cycles each
    * - DR-4
      - A partition decides to sleep as a descriptor is sent to it on a stale
        ``awake``. The gated port flop misses the descriptor, whose credit is
@@ -55,14 +55,14 @@ stalls without loss, and low where only margin is at stake.
      - high
      - The top sends only when it sees ``awake`` and has held ``wake`` for the
        round trip. The partition never closes its gate while it sees ``wake``.
-     - pending
+     - Bench ``power``, ``power_arrival_across_sleep`` and ``power_configuration_across_sleep``; RTL assertion in the partition that no transfer meets a closed gate
    * - DR-5
      - An ACM update just before every strobe keeps a recomputation in flight,
        so a pending remap commit waits for ever.
      - high
      - Only recomputations started by register writes hold a commit back. An
        ACM result goes in on either side of a commit.
-     - pending
+     - Bench ``commit``, ``commit_with_acm_before_every_strobe``
    * - DR-6
      - The commit request arms one cycle before a strobe with a partition
        asleep. That partition takes the commit late or loses it.
@@ -70,7 +70,7 @@ stalls without loss, and low where only margin is at stake.
      - A request wakes every partition. A strobe is eligible only when every
        partition has been seen awake for the round trip, the pipeline has
        drained and no write-started recomputation is in flight.
-     - pending
+     - Bench ``commit``, ``commit_strobe_right_after_request`` and ``commit_with_sleeping_partitions``; RTL assertion that every partition takes the commit in one cycle
    * - DR-7
      - ``cls_ready`` driven from the owning partition's FIFO flag misses
        timing by 29 ps. With a registered flag, a FIFO far down the spine
@@ -78,7 +78,7 @@ stalls without loss, and low where only margin is at stake.
      - high
      - A 2-entry skid buffer drives ``cls_ready`` from a flop. Credit
        counters in the north end cap cover each spine FIFO.
-     - pending
+     - Bench ``power``, ``power_bursts_to_partition_7``; ``cls_ready`` is a flop (placement timing, run P2)
    * - DR-8
      - A fading gateway stops its credits. Its beams fill one partition's
        pool, the classifier's head waits for that partition, and the whole
@@ -86,7 +86,7 @@ stalls without loss, and low where only margin is at stake.
      - medium
      - A per-beam occupancy cap with a registered ``cls_hold`` flag for each
        beam.
-     - pending
+     - Bench ``fade``, ``fade_gateway_0_credits_stop`` (60 us of stalled credits)
    * - DR-9
      - ``B_b`` is pulled up only while a beam is idle. A backlogged beam
        behind a stalled gateway banks credit and then bursts far over its
@@ -94,7 +94,7 @@ stalls without loss, and low where only margin is at stake.
      - medium
      - ``B_b`` is raised to at least ``V_b`` minus the burst allowance every
        tick.
-     - pending
+     - Bench ``shaping``, ``shaping_capacity_and_credit_stall`` and ``shaping_remap_onto_busy_gateway``; the window bound is checked on every departure
    * - DR-10
      - A queue's last descriptor is still in the tag pipeline when the next
        one arrives. Both descriptors get the same start tag and the class is
@@ -102,21 +102,21 @@ stalls without loss, and low where only margin is at stake.
      - medium
      - An enqueue into a queue with a service in flight computes no start
        tag. The service decides from the live count once ``F`` is known.
-     - pending
+     - Bench ``queues``, ``queues_class7_pairs``; queue pipeline model, which fails with the activation switch off
    * - DR-11
      - With a reserved tail slot for every queue, 64 slots stay empty and the
        961st descriptor finds no slot.
      - medium
      - A drained queue returns its reserved slot. With the pool empty, an
        enqueue is written unlinked and linked later by a read-modify-write.
-     - pending
+     - Bench ``queues``, ``queues_every_slot_in_one_beam``; unit bench of the queue engine
    * - DR-12
      - The SRAM strips along the die's east and west edges draw about
        4.3 W/mm2. A 2.5% share for the top cannot hold with point feeds.
      - medium
      - The drop limit is split 0.3% in the partition and 2.7% in the top.
        Bumps are modelled as pads on the M9 straps, a column over each strip.
-     - pending
+     - Static IR run at both levels: not run yet, listed as open
    * - DR-13
      - SRAM inputs need about 55 ps of hold at the fast corner. About 1,900
        hold buffers per partition lie outside the cell count and outline.
@@ -124,7 +124,7 @@ stalls without loss, and low where only margin is at stake.
      - About 2,000 hold cells are budgeted, with a 5 um channel between the
        bank columns, the kit's delay cells freed for hold repair and the
        SRAM clock pins on the register tree.
-     - pending
+     - Hold-cell count at the SRAM pins after the clock tree and hold repair: not run yet, listed as open
    * - R-14
      - The pool is empty and queue q holds only A, with its link to B still
        pending. q is served in that window, so the read of A returns no valid
@@ -134,7 +134,7 @@ stalls without loss, and low where only margin is at stake.
      - An unlinked tail is marked by a flop for each queue. A queue with a
        pending link is not servable, and the link's read and write get their
        bank cycles.
-     - pending
+     - Bench ``queues``, ``queues_late_link_after_empty_pool``; unit bench of the queue engine (link window)
    * - R-15
      - An ACM update changes a beam's capacity, but shadow values become
        active only by a commit that software requests. The old capacity may
@@ -143,7 +143,7 @@ stalls without loss, and low where only margin is at stake.
      - Each ACM result requests a capacity-only commit at the next eligible
        strobe. Software's uncommitted shadow values stay in the top until
        software commits.
-     - pending
+     - Bench ``commit``, ``commit_acm_capacity_only``
    * - R-16
      - A faded gateway lets seven beams of one partition fill the pool to 952
        slots while the eighth beam is far below its cap. Its ``cls_hold`` stays
@@ -151,7 +151,7 @@ stalls without loss, and low where only margin is at stake.
      - medium
      - All eight hold flags of a partition also rise when its free slots fall
        to 32, the number that can still arrive.
-     - pending
+     - Bench ``fade``, ``fade_partition_pool_hold``
    * - R-17
      - After a core reset alone, a gateway's credit count is undefined. With
        a full restart the port overruns the gateway's buffer, with zero it
@@ -159,29 +159,31 @@ stalls without loss, and low where only margin is at stake.
      - medium
      - Each port starts at zero credits and ignores credits during reset.
        Software loads the count over APB once the gateway has drained.
-     - pending
+     - Bench ``registers``, ``registers_credits_after_core_reset``
    * - R-18
      - A partition that sleeps right after a beam sends a long descriptor
        freezes the beam's debt. After hours asleep its next descriptor waits
        up to 73 us.
      - medium
      - A partition sleeps only when every beam's shaper is at its floor.
-     - pending
+     - Bench ``shaping``, ``shaping_no_debt_after_idle``
    * - R-19
      - Once slots come from the free list, one refill needs the previous next
        pointer, which gives one slot every three cycles against the required
        one every two.
      - medium
      - Several free lists are spilled to and refilled from in rotation, so
-       refill reads overlap.
-     - pending
+       refill reads overlap. Each list node holds two free slots, because an
+       enqueue into an empty queue takes two slots and lists of single slots
+       supplied only 0.87 slots per cycle in the unit bench.
+     - Bench ``queues``, ``queues_enqueue_rate_from_free_list``; unit bench of the queue engine (rate)
    * - R-20
      - With eligibility at ``B_b - V_b <= A`` and the floor at ``-A``, a beam
        sends up to ``K_b x W + 2A + L_max`` in a window, twice the allowance
        that DR-9's bound gives.
      - medium
      - A beam is eligible while ``B_b - V_b <= 0``, with the floor at ``-A``.
-     - pending
+     - Bench ``shaping``: the window bound with one burst allowance holds on every departure
    * - R-21
      - The last finish tag of an idle queue is kept only in the queue-state
        store, which the sweep cannot reach, so the DR-2 clamp cannot be built
@@ -189,4 +191,24 @@ stalls without loss, and low where only margin is at stake.
      - high
      - Every queue's tag lives in the selector's flops. The queue-state store
        holds head, tail and count.
-     - pending
+     - Bench ``queues``, ``queues_idle_tag_after_wrap``
+   * - R-22
+     - A queue whose late link is still pending cannot be read past its
+       tail, so it is skipped for up to 6 cycles. Another class of the beam
+       with a later start tag can then go first.
+     - low
+     - None. The case needs an empty pool, and it changes only the order
+       across classes of one beam, never within a class. Listed as a known
+       weakness in the plan.
+     - Bench ``queues``, ``queues_late_link_after_empty_pool`` (loss,
+       duplication and order within each class)
+   * - R-23
+     - A beam is locked for 9 cycles after each service (tag pipeline and a
+       three-stage selector), so one dequeue every two cycles needs five
+       backlogged, eligible beams on the granted gateway, not three as
+       planned.
+     - low
+     - None. Every map that the interface note allows gives each gateway at
+       least eight beams, and the required rates hold.
+     - Partition unit bench, departures per cycle against backlogged beams;
+       bench ``workload``

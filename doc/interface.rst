@@ -288,7 +288,7 @@ cycle.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5253_0008
+     - 0x5253_0007
      - [31:16] 0x5253, [3:0] ``NUM_CLASSES``
    * - 0x004
      - ``CTRL``
@@ -433,7 +433,8 @@ Rules the top keeps:
 * It sends a grant to a partition at most once every two cycles, on either
   cycle parity, and only for a gateway whose ``ready_gw`` bit it saw high.
 * It sends ``enq_valid``, ``cfg_valid`` or ``cfg_commit`` only while it sees
-  ``awake`` high and has held ``wake`` high for at least 8 cycles.
+  ``awake`` high and has held ``wake`` high for at least 8 cycles, counting
+  the cycle in which it decides to send.
 * It sends ``cfg_commit`` to all eight partitions in the same cycle, never in
   the same cycle as a ``cfg_valid``.
 
@@ -445,9 +446,10 @@ Rules the partition keeps:
 * A shadow register written in cycle ``n`` holds the new value from cycle
   ``n+1``. A commit sampled in cycle ``n`` makes the active registers hold the
   shadow values from cycle ``n+1``.
-* It closes its clock gate only when every queue is empty, nothing is in
-  flight, every beam's shaper is at its floor, and ``wake`` has been low for
-  more than 16 cycles. It opens the gate within 2 cycles of sampling ``wake``
+* It closes its clock gate only after more than 16 consecutive cycles in
+  each of which every queue was empty, nothing was in flight, ``ready_gw``
+  and every pulse output were low, every beam's shaper was settled (at its
+  floor, or with capacity 0) and it sampled ``wake`` low. It opens the gate within 2 cycles of sampling ``wake``
   high, and never closes it while it samples ``wake`` high. ``awake`` is high
   exactly while the gate is open, delayed by one flop.
 * During its reset the gate is open, ``enq_credit``, ``ready_gw``,
