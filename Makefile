@@ -3,6 +3,8 @@ THREADS ?= 4
 
 .PHONY: FORCE
 
+include mk/verification.mk
+
 # ==============================================================================
 # PHYSICAL DESIGN
 # ==============================================================================
@@ -32,6 +34,12 @@ $$($(2)_STAMPS)/grid: FORCE
 	$$(call stage_stamp,POWER GRID,flow/$(1)/pdn.tcl,$$($(2)_CONFIG))
 $$($(2)_STAMPS)/placement: FORCE
 	$$(call stage_stamp,PLACEMENT,flow/scan_stitch.tcl,$$($(2)_CONFIG))
+$$($(2)_STAMPS)/clock_tree: FORCE
+	$$(call stage_stamp,CLOCK TREE,flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl,$$($(2)_CONFIG))
+$$($(2)_STAMPS)/global_route: FORCE
+	$$(call stage_stamp,GLOBAL ROUTE,$$(wildcard flow/$(1)/global_route_prepare.tcl) flow/global_route_finish.tcl,$$($(2)_CONFIG))
+$$($(2)_STAMPS)/detailed_route: FORCE
+	$$(call stage_stamp,DETAILED ROUTE,,$$($(2)_CONFIG))
 
 $$($(2)_RESULTS)/1_2_yosys.v: $$($(2)_STAMPS)/synthesis
 	@mkdir -p $$($(2)_LOGS)
@@ -51,26 +59,40 @@ $$($(2)_RESULTS)/3_3_place_gp.odb: $$($(2)_RESULTS)/2_floorplan.odb $$($(2)_STAM
 $$($(2)_RESULTS)/3_place.odb: $$($(2)_RESULTS)/3_3_place_gp.odb
 	$$($(2)_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# Sign-off reads a DEF, which the place-and-route tool writes from its database.
-$$($(2)_RESULTS)/3_place.odb.def: $$($(2)_RESULTS)/3_place.odb
+$$($(2)_RESULTS)/4_cts.odb: $$($(2)_RESULTS)/3_place.odb $$($(2)_STAMPS)/clock_tree
+	$$($(2)_ORFS) do-4_1_cts do-4_cts
+$$($(2)_RESULTS)/5_1_grt.odb: $$($(2)_RESULTS)/4_cts.odb $$($(2)_STAMPS)/global_route
+	$$($(2)_ORFS) do-5_1_grt
+$$($(2)_RESULTS)/5_2_route.odb: $$($(2)_RESULTS)/5_1_grt.odb $$($(2)_STAMPS)/detailed_route
+	$$($(2)_ORFS) do-5_2_route
+
+# Sign-off and the pictures read a DEF, which the place-and-route tool writes from its database.
+$$($(2)_RESULTS)/%.odb.def: $$($(2)_RESULTS)/%.odb
 	rm -f $$@
-	$$($(2)_ORFS) 3_place.odb.def
+	$$($(2)_ORFS) $$*.odb.def
 endef
 
 # ------------------------------------------------------------------------------
 # PARTITION sched_part
 # ------------------------------------------------------------------------------
 PART_CONFIG := flow/sched_part/config.mk
-PART_RTL ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+# The partition's own RTL files, from its design description, so that a change at the top leaves it alone.
+ifndef PART_RTL
+PART_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/sched_part.json"))["files"]))')
+endif
 PART_SYNTHESIS_INPUTS := constraints/sched_part_func.sdc constraints/sched_part_common.sdc
 PART_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath $(PART_CONFIG)) VERILOG_FILES="$(PART_RTL)"
 PART_RESULTS := $(BUILD)/flow/results/asap7/sched_part/base
 PART_LOGS := $(BUILD)/flow/logs/asap7/sched_part/base
 PART_STAMPS := $(BUILD)/flow/stamps/sched_part
+PART_CHECK_ODB ?= $(PART_RESULTS)/3_place.odb
 
-.PHONY: synth-part place-part floorplan-check part-views
+.PHONY: synth-part place-part cts-part grt-part route-part floorplan-check part-views
 synth-part: $(PART_RESULTS)/1_synth.odb
 place-part: $(PART_RESULTS)/3_place.odb $(PART_RESULTS)/3_place.odb.def
+cts-part: $(PART_RESULTS)/4_cts.odb
+grt-part: $(PART_RESULTS)/5_1_grt.odb
+route-part: $(PART_RESULTS)/5_2_route.odb $(PART_RESULTS)/5_2_route.odb.def
 $(eval $(call level_stages,sched_part,PART))
 
 # Abstract and timing views for the top, one corner a session, from the last database that the partition has
@@ -84,13 +106,18 @@ $(PART_VIEWS)/sched_part.lef: $(PART_RESULTS)/$(PART_VIEW_STAGE).odb flow/sched_
 	    VIEW_CORNER=$$corner VIEW_ODB=$(abspath $<) VIEW_DIR=$(abspath $(PART_VIEWS)) VIEWS_WITHOUT_DRIVERS=1 || exit 1; \
 	done
 
-# Worst paths of the placed partition at both corners, in the functional mode
+# Worst paths of the partition at one stage and both corners, in the functional mode. Behind the tree the clocks
+# are propagated, and the wires come from the placement, the global routes or extraction, as the stage has them.
+PART_TIMING_STAGE ?= 3_place
+timing_options = $(if $(filter 3_%,$(1)),,REPORT_CLOCK_TREE=1) \
+  $(if $(filter 5_1_%,$(1)),REPORT_PARASITICS=global_routing) $(if $(filter 5_2_% 5_route 6_%,$(1)),REPORT_PARASITICS=extraction)
 .PHONY: timing-part
-timing-part: $(PART_RESULTS)/3_place.odb
-	$(PART_ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=timing REPORT_ODB=$(abspath $<) REPORT_PATHS=20
+timing-part: $(PART_RESULTS)/$(PART_TIMING_STAGE).odb
+	$(PART_ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=timing_$(PART_TIMING_STAGE) \
+	  REPORT_ODB=$(abspath $<) REPORT_PATHS=20 $(call timing_options,$(PART_TIMING_STAGE))
 
 # The placed design held to the floorplan and scan targets
-floorplan-check: $(PART_RESULTS)/3_place.odb
+floorplan-check: $(PART_CHECK_ODB)
 	$(PART_ORFS) run RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(abspath $<) CHECK_NETLIST=$(abspath $(PART_RESULTS)/1_2_yosys.v)
 
@@ -113,3 +140,56 @@ timing-top: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=timing REPORT_ODB=$(abspath $<) REPORT_PATHS=20
 $(TOP_STAMPS)/synthesis: $(PART_VIEWS)/sched_part.lef
 $(eval $(call level_stages,rideau_sched,TOP))
+
+# ==============================================================================
+# CI FLOW
+# ==============================================================================
+include tools/equivalence.mk
+
+# The partition through placement, then in turn: its constraints in both modes, its macros and supplies,
+# the placed netlist against the RTL, and the floorplan and scan targets. Each step stops the target.
+PART_MODES := func shift
+PART_MACRO_ORIENTATIONS := MY
+PART_CHECK_CONSTRAINTS ?= constraints
+
+.PHONY: ci-flow flow-checks-part equivalence-part
+ci-flow:
+	$(MAKE) --no-print-directory place-part
+	$(MAKE) --no-print-directory flow-checks-part
+	$(MAKE) --no-print-directory equivalence-part
+	$(MAKE) --no-print-directory floorplan-check
+
+flow-checks-part: $(PART_CHECK_ODB)
+	for mode in $(PART_MODES); do \
+	  $(PART_ORFS) run RUN_SCRIPT=$(abspath flow/check_constraints.tcl) RUN_LOG_NAME_STEM=check_constraints_$$mode \
+	    CHECK_ODB=$(abspath $<) CHECK_SDC=$(PART_CHECK_CONSTRAINTS)/sched_part_$$mode.sdc || exit 1; \
+	done
+	$(PART_ORFS) run RUN_SCRIPT=$(abspath flow/check_layout.tcl) RUN_LOG_NAME_STEM=check_layout \
+	  CHECK_ODB=$(abspath $<) CHECK_MACRO_ORIENTATIONS="$(PART_MACRO_ORIENTATIONS)"
+
+equivalence-part: $(PART_CHECK_ODB)
+	$(call equivalence_check,sched_part,PART,$<,clk,scan_en: 0,scan_out)
+
+# ==============================================================================
+# PICTURES
+# ==============================================================================
+# Layout pictures for the documents, drawn by OpenROAD from the DEF of a level's last stage, without a window.
+PICTURE_EXE := /usr/local/bin/openroad
+PART_PICTURE_STAGE ?= 5_2_route
+TOP_PICTURE_STAGE ?= 3_place
+
+.PHONY: pictures
+pictures: doc/images/sched_part.png doc/images/rideau_sched.png
+
+doc/images/sched_part.png: $(PART_RESULTS)/$(PART_PICTURE_STAGE).odb.def flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(PART_ORFS) OPENROAD_EXE=$(PICTURE_EXE) run RUN_SCRIPT=$(abspath flow/picture.tcl) \
+	  RUN_LOG_NAME_STEM=picture PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_HEIGHT=500
+
+doc/images/rideau_sched.png: $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb.def flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) OPENROAD_EXE=$(PICTURE_EXE) run RUN_SCRIPT=$(abspath flow/picture.tcl) \
+	  RUN_LOG_NAME_STEM=picture PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_HEIGHT=800
+
+# The landing checks read the results folders of both levels, so they come last.
+include mk/ci.mk

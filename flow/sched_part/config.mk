@@ -30,10 +30,10 @@ export ADDER_MAP_FILE =
 export SCAN_EN_FREE = 1
 
 # FLOORPLAN
-# The outline was set from the first synthesis: 7,048 um2 of cells and macros at 52% in a 1.5:1 core,
-# 1,760 sites by 528 rows, with a 1.08 um margin all round. The top places the copies by this outline.
-export DIE_AREA = 0 0 97.2 144.72
-export CORE_AREA = 1.08 1.08 96.12 143.64
+# The outline was set from the synthesis with seven classes: 6,768 um2 of cells and macros at 52% in a 1.5:1 core,
+# 1,717 sites by 520 rows, with a 1.08 um margin all round. The top places the copies by this outline.
+export DIE_AREA = 0 0 94.878 142.56
+export CORE_AREA = 1.08 1.08 93.798 141.48
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
@@ -57,3 +57,22 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export SCAN_CHAINS = 8
+
+# CLOCK TREE
+# One tree from the slow corner's LVT buffers below the root clock gate, which is not copied. The SRAM clock pins
+# are taken off before the tree and hung on its leaves after it, and repair follows the constraints read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -no_gate_clones -max_skew 30 -max_slew 60 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export PRE_CTS_TCL = flow/clock_tree_prepare.tcl
+export POST_CTS_TCL = flow/clock_tree_finish.tcl
+export CLOCK_TREE_SDC = constraints/sched_part_func.sdc
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
+                    HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+# The stock repair after global routing bars the delay cells for hold as well, so the flow's own repair runs instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = flow/sched_part/global_route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/global_route_finish.tcl
