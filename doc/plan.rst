@@ -68,3 +68,1469 @@ in cycle ``n``: among the partition's beams that the active map gives to
 after the last beam served, in rotating order, is chosen with its candidate
 class. The decision is registered and is visible in cycle ``n+1``, which is
 the decision cycle.
+
+Scheduler pipeline
+------------------
+
+The scheduler side of each partition keeps every class tag ``T_q`` and every
+virtual time ``v_b`` in flops, decides one grant at a time, and computes the
+finish tag of each service while the queue engine reads the descriptor. A
+beam that has been served is locked until its candidate has been rebuilt from
+the new tag, so the order within a beam is exactly that of the scheduling
+rules above. Cycles below count from ``g``, the cycle in which the grant port
+flop holds the grant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Scheduler
+     - Queue engine
+   * - ``g``
+     - Decision from the registered candidates, locks, eligibility flags and
+       active map
+     -
+   * - ``g+1``
+     - Decision register visible: ``v_b`` takes the start tag, the beam is
+       locked
+     - Queue-state read
+   * - ``g+2``
+     - Tag pipeline carries beam, class and start tag
+     - Bank read
+   * - ``g+3``
+     - Departure sequence number read; class weight selected
+     - Bank data, descriptor and served length out; queue-state write
+   * - ``g+4``
+     - Dequeue port flops visible; length and weight registered; three
+       partial products formed
+     -
+   * - ``g+5``
+     - ``F = T + P0 + 2^5 P1 + 2^10 P2`` formed and written into ``T_q``
+     -
+   * - ``g+6``
+     - Selection stage 1 (pairs of classes) sees ``T_q = F``
+     -
+   * - ``g+7``
+     - Selection stage 2 (groups of four)
+     -
+   * - ``g+8``
+     - Selection stage 3 (candidate)
+     -
+   * - ``g+9``
+     - Candidate reflects the service; the beam may be decided again
+     -
+
+The length ``L`` (14 bits) is cut into pieces of 5, 5 and 4 bits, and each
+piece is multiplied by the inverse weight ``W_c`` (16 bits) in ``g+4``. The
+sum with the start tag is taken modulo 2^32 in ``g+5``. The length reaches
+the shaper in ``g+4``, or in ``g+5`` if ``g+4`` is a tick cycle, and the
+eligibility flag follows one cycle later, before the lock ends.
+
+Lock and rate
+~~~~~~~~~~~~~
+
+A beam decided in cycle ``g`` is locked in cycles ``g+1`` to ``g+8`` and can
+be decided again from ``g+9``, so one beam is served at most once every 9
+cycles. With grants at most every two cycles, one dequeue every two cycles
+needs at least five backlogged, eligible beams on the granted gateway. The
+unit testbench, with every beam mapped to one gateway, a grant offered every
+two cycles and the top's grant round trip of six cycles, measures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Backlogged beams
+     - Departures per cycle
+   * - 3
+     - 0.30
+   * - 4
+     - 0.40
+   * - 5
+     - 0.50
+
+``ready_gw[g]`` is registered. It is set when some beam mapped to gateway
+``g`` is eligible, has a servable candidate, and is unlocked or has at most
+six cycles of its lock left. A grant takes six cycles from the input of that
+flop to the decision, so such a beam is unlocked when the grant is decided.
+Grants that the top issued before it saw a decision can still find every
+beam of the gateway locked, and are answered empty. With a single backlogged
+beam on a gateway about three grants in four come back empty.
+
+Selection and sweep
+~~~~~~~~~~~~~~~~~~~
+
+A class is a candidate of its beam while the queue engine reports it
+servable, it was servable in the cycle before, and its activation is done.
+Candidates are compared in three stages (pairs, groups of four, final), one
+tag comparison per stage. Each stage reads the tags of the winners again
+from the tag flops. Only a locked beam can see them change between stages.
+Tag ``a`` wins over tag ``b`` when ``(a - b) mod 2^32`` has bit 31 set, and
+equal tags go to the lower class. This is the order of ``(T_q - v_b) mod
+2^32``, since every candidate lies within ``[v_b, v_b + 2^30)``.
+
+Every cycle each beam examines one class and raises its tag to ``v_b`` when
+the tag is behind. A tag is behind when ``(T_q - v_b) mod 2^32`` is 2^30 or
+more. No tag is 2^30 or more ahead of ``v_b``, so this reads lags of up to
+3 x 2^30 correctly. Between two examinations of a class a beam is served at
+most twice, so an idle tag never lags by more than 2 x 2^30. The examined
+class rotates over the classes, except that a newly activated class takes
+the slot first.
+
+Activation is taken from the rising edge of the engine's servable bit. A rise
+in cycles ``g+1`` to ``g+5`` of the queue that was served in ``g`` is
+ignored, because the finish tag written at the end of ``g+5`` is then the
+new head's start tag. Any other rise marks the class as activated. It is
+examined in the next cycle, joins the candidates one cycle later, and
+reaches the candidate three cycles after that. The beam takes no decision
+from the rise until then, so ``v_b`` cannot move past the raised tag on the
+strength of an older candidate.
+
+A backlogged queue that the engine reports as not servable is skipped. Its
+tag is kept, and it is activated again when it turns servable.
+
+Shaping
+~~~~~~~
+
+Each beam's credit difference ``D_b`` is held in 29 bits, bytes with 12
+fraction bits, between ``-A`` and ``+16,383`` bytes. The tick falls in every
+second cycle, counted from the end of the partition reset, on the ungated
+clock. In a tick cycle ``D_b`` becomes ``max(D_b - K_b, -A)``. A service
+length is added in the first cycle that is not a tick cycle. A beam is
+eligible while ``D_b <= 0``, read from a flag one cycle behind ``D_b``. A beam
+is settled when a tick would leave ``D_b`` unchanged, that is at its floor or
+with a capacity of 0. The active burst allowance is held negated, as the
+floor.
+
+In the unit testbench a beam kept backlogged at 1 to 50 bytes per tick, with
+``A`` = 3,000 bytes and lengths up to 1,500 bytes, never exceeded ``K_b x W``
+by more than 4,425 bytes in any window, against the bound of ``A + 16,383``.
+This held across a stall of 20,000 cycles without grants and across a remap.
+
+Configuration
+~~~~~~~~~~~~~
+
+Shadow and active registers follow the partition configuration addresses of
+the interface note. A write sampled in cycle ``n`` holds from ``n+1``, and a
+commit sampled in ``n`` copies every shadow register to its active register
+so that all hold the new values from ``n+1``. A commit and a write in the
+same cycle are not allowed; the commit would copy the older shadow value.
+The partition does not know its index, so its gateway registers reset to 0.
+The top loads the map of every partition after a core reset.
+
+Clock gating and wake control
+-----------------------------
+
+The partition gates its clock at the root with one integrated clock gate. The
+wake controller, the ``wake``, ``awake`` and ``rst_n`` port flops and the
+tick run on the ungated clock. Every other flop, including the port flops of
+the enqueue, grant and configuration ports, runs on the gated clock.
+``scan_en`` opens the gate in scan shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Gate
+     - Leaves when
+   * - Open
+     - open
+     - wake sampled low and the partition quiet in 17 consecutive cycles
+   * - Closed
+     - closed
+     - wake sampled high, or reset
+
+The partition is quiet when the queue engine is idle, no decision or service
+is in the tag pipeline, every beam is settled and ``ready_gw`` is 0. A quiet
+signal from the gated clock domain cannot change while the gate is closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Timing
+   * - ``wake`` sampled high at edge ``n``
+     - gate enable set at ``n+1``, first gated edge at ``n+2``, ``awake``
+       high from edge ``n+2``
+   * - 17th quiet cycle with ``wake`` low, ``n``
+     - gate enable cleared at ``n+1``, no gated edge from ``n+2``, ``awake``
+       low from edge ``n+2``
+   * - ``rst_n`` sampled low at edge ``n``
+     - gate enable set at ``n+1`` and held while the reset lasts
+
+``wake`` is never sampled high in the quiet run that closes the gate, so the
+gate never closes while it sees ``wake``. A grant must reach the partition
+within 16 cycles of the ``ready_gw`` value that it answers. Sleep freezes no
+rate debt, since every beam is settled before the gate closes.
+
+Partition reset
+---------------
+
+The partition has one reset, ``rst_n``, which the top releases
+synchronously. It is sampled by a port flop on the ungated clock, which opens
+the clock gate, and a second flop drives the reset of every other flop. The
+APB reset does not reach the partition.
+
+The reset must last at least 2 cycles at the port. If ``rst_n`` is first
+sampled low at edge ``n``, the gate is open from edge ``n+2``, and the gated
+flops take the reset at edges ``n+2`` and ``n+3``. If ``rst_n`` is sampled
+high again at edge ``m``, the first transfer that the partition accepts is
+one sampled at edge ``m+2``. A transfer sampled earlier is dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - After a reset
+   * - Tags ``T_q``, virtual times ``v_b``
+     - 0
+   * - Locks, activations, selection stages, candidates
+     - cleared, no candidate
+   * - Credit difference ``D_b``
+     - -4,096 bytes, eligible and settled
+   * - Departure sequence counters
+     - 0
+   * - Decision register and tag pipeline
+     - empty; grants and answers in flight are dropped
+   * - Shadow and active registers
+     - capacity 0, gateway 0, inverse weight 256, cap 128, burst 4,096
+   * - Rotation pointers, last beam served, tick phase
+     - class 0, beam 7 (beam 0 first), tick in the second cycle after reset
+   * - Clock gate
+     - open
+   * - ``enq_credit``, ``ready_gw``, ``deq_valid`` / ``hold_beam`` / ``awake``
+     - 0 / all ones / 1
+
+Queue engine
+------------
+
+The queue engine keeps the partition's 64 class queues (queue ``q`` is
+``{beam, class}``) as linked lists of descriptors in four banks of 256
+words, 1,024 slots in all. A slot is named by a 10-bit pointer whose two top
+bits select the bank. A bank word holds the next pointer [63:54], the length
+[53:40] and the handle [39:0]. The queue-state regfile holds, for each queue,
+the head [9:0], the tail [19:10] and the count [30:20]. The engine takes one
+enqueue and one dequeue every two cycles, with the dequeues on either cycle
+parity.
+
+A backlogged queue's tail points at a reserved, empty slot. An enqueue writes
+its descriptor into that slot, with a newly taken slot as its next pointer,
+and the new slot becomes the reserved tail. The normal enqueue is therefore
+one bank write and needs no read of the bank.
+
+Units
+~~~~~
+
+* ``enqueue_fifo``: the 4-entry input FIFO. An entry leaves when its enqueue
+  passes the data stage, and ``enq_credit`` pulses in the next cycle.
+* ``queue_state_store``: the regfile behind ``regfile_64x64``, the
+  ``backlogged`` and ``unlinked`` flags of each queue in flops, and the
+  forwarding.
+* ``descriptor_banks``: the four ``sram_256x64`` banks and the arbitration of
+  their single ports.
+* ``free_pool``: the reset counter, the free-pointer cache and four free lists
+  linked through the banks.
+* ``late_link``: the read-modify-write that links an unlinked tail.
+* ``occupancy``: the descriptor count of each beam and the hold flags.
+
+Pipelines
+~~~~~~~~~
+
+Both operations read the regfile in their read stage, build the queue's state
+in the data stage and write it back in the write stage, two cycles after the
+read. The write port of a cycle therefore always belongs to the operation that
+read two cycles earlier, and only the read port is shared. The dequeue has
+fixed priority on it, and an enqueue is issued only in a cycle without a
+decision.
+
+Dequeue of queue ``q``, with its decision visible in cycle ``d``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Regfile
+     - Banks
+     - Other
+   * - ``d``
+     - read ``q``, address from the decision register
+     -
+     - ``queue_servable[q]`` falls at the end of the cycle
+   * - ``d+1``
+     - word out; the view of ``q`` is built with forwarding
+     - read the head
+     - match against a pending link
+   * - ``d+2``
+     - write head := next pointer, count := count - 1
+     - descriptor and next pointer out
+     - ``out_*`` and ``svc_*``; the head slot, and on a drain the reserved
+       slot, go to the free-pointer cache; ``backlogged`` and
+       ``queue_servable`` updated at the end of the cycle
+
+Enqueue issued in cycle ``e``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Regfile
+     - Banks
+     - Other
+   * - ``e``
+     - read ``q``, a cycle without a decision
+     -
+     - FIFO entry chosen
+   * - ``e+1``
+     - word out; the view of ``q`` is built with forwarding
+     - write the descriptor
+     - slots taken from the cache, FIFO entry leaves, a late link may start
+   * - ``e+2``
+     - write tail and count, and the head if the queue was empty
+     -
+     - ``backlogged`` and ``unlinked`` updated at the end of the cycle
+
+The bank access of the data stage is the main access of its cycle. A
+dequeue's bank read is in the cycle after its decision, and an enqueue's bank
+write is in the cycle after a cycle without a decision, so the two never fall
+in one cycle.
+
+The enqueue has three cases, chosen in the data stage from the view of the
+queue:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Bank write
+     - Slots taken
+     - New state
+   * - count 0
+     - descriptor into slot ``D``, next ``N``
+     - ``D`` and ``N``
+     - head ``D``, tail ``N``, count 1
+   * - count > 0, tail reserved
+     - descriptor into the reserved tail, next ``N``
+     - ``N``
+     - tail ``N``, count + 1
+   * - count > 0, tail unlinked
+     - descriptor into slot ``D``, next ``N``
+     - ``D`` and ``N``
+     - tail ``N``, count + 1, late link from the old tail to ``D``
+
+Forwarding
+~~~~~~~~~~
+
+No write may be built from a read older than another write to the same entry
+that lands before it. Since every operation writes two cycles after its read,
+the writes land in the order of the reads, and the data stage of a read in
+cycle ``r`` (cycle ``r+1``) misses exactly two writes: the one presented in
+cycle ``r``, which lands at the edge that the read samples and so reads as
+unknown, and the one presented in cycle ``r+1``. The data stage takes the
+queue's state, by priority, from:
+
+#. the write presented in the same cycle, if it is to the same queue;
+#. the write presented in the previous cycle, kept one cycle in the last-write
+   register, if it is to the same queue;
+#. the regfile word, with the count taken as 0 while the queue's
+   ``backlogged`` flag is clear, and the ``unlinked`` flag.
+
+A forwarded write carries the whole state (head, tail, count and
+``unlinked``), built by an operation that had itself seen every earlier write,
+so the view is complete whichever source wins. The regfile write is masked by
+field: the dequeue writes head and count, the enqueue writes tail and count,
+and an enqueue into an empty queue also writes the head. The count, which both
+sides change, is always written from a forwarded view.
+
+A dequeue's new head comes from the bank data in its write stage. Two
+dequeues are at least two cycles apart, so a dequeue never takes its head from
+the write presented in its own data stage by another dequeue. The bank address
+of a dequeue is therefore built from the regfile word, the last-write register
+and an enqueue's registered head only, and the bank data never reaches a bank
+address in the same cycle.
+
+Servable queues
+~~~~~~~~~~~~~~~
+
+``queue_servable`` is registered. Queue ``q`` is servable while:
+
+* it is backlogged;
+* no decision for ``q`` was visible in either of the two previous cycles, so
+  the next decision sees the count written back;
+* no late link of ``q`` is pending;
+* the free-pointer cache holds fewer than 10 slots.
+
+Free slots
+~~~~~~~~~~
+
+After reset the slots are handed out by a counter, two per cycle, with the
+counter's two low bits as the bank, so the banks need no initialization pass
+and consecutive slots sit in different banks. Slots then cycle through the
+free-pointer cache (16 entries) and four free lists linked through the banks.
+
+* The enqueue takes one or two slots from the head of the cache.
+* A dequeue gives its head slot back to the cache, and a drained queue gives
+  back its reserved tail in the same cycle (review item DR-11).
+* While the cache and the refill in flight hold fewer than 6 slots, the cache
+  is filled from the counter, or, once the counter is spent, from the free
+  lists.
+* While the cache holds 8 or more, its two newest entries are spilled to a
+  list as one node.
+
+A free-list node is a free slot whose bank word holds the next node [63:54]
+and a second free slot [9:0]. A refill reads the head node of a list and, in
+the next cycle, takes the node and its second slot into the cache and the next
+node as the list's head. A list is busy for two cycles per read, so the lists
+are read in rotation and a read can start on one list while another waits for
+its next pointer. One read per cycle gives up to two slots per cycle. The
+largest demand is an enqueue every two cycles into empty queues, two slots
+each, so one slot per cycle. With the gateways stalled the main bank access
+takes every other cycle, which leaves a refill read in every cycle in which
+the list head's bank is free. Spills are written to the lists in rotation too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Value
+     - Rule
+   * - fill
+     - 6
+     - fill while the cache plus the refill in flight hold fewer slots
+   * - spill
+     - 8
+     - spill while the cache holds at least this many
+   * - throttle
+     - 10
+     - no queue is servable while the cache holds at least this many
+   * - second enqueue
+     - 4
+     - an enqueue may be issued right behind another one
+   * - single enqueue
+     - 2
+     - or the cache holds every free slot of the partition
+
+A spill takes the two newest entries and an enqueue the two oldest, so at
+8 entries the two never meet. When the throttle level is first reached the
+cache holds at most 11 slots, and at most two decisions are still to free
+their slots (four slots), so 16 entries never overflow.
+
+Bank ports
+~~~~~~~~~~
+
+Each bank takes one access per cycle, by priority: the main access of the
+data stage, the late link, the refill, the spill. A lower source that finds
+its bank taken waits for a later cycle.
+
+Empty pool and late link
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+All 1,024 codes of a pointer name real slots, so no code can mean "no next
+pointer". An ``unlinked`` flag for each queue, kept in flops and forwarded
+with the queue's state, marks a tail that holds a descriptor whose next
+pointer is not yet written.
+
+* An enqueue into a queue with a reserved tail and an empty cache writes its
+  descriptor into the reserved slot with no next pointer, and the tail becomes
+  unlinked. All 1,024 slots can therefore hold descriptors.
+* An enqueue into an empty queue with one slot in the cache uses it for the
+  descriptor and leaves it unlinked.
+* An enqueue into an unlinked tail takes a slot ``D`` for its descriptor and
+  starts the late link: read the old tail's word in a cycle when its bank is
+  free, then write it back with ``D`` as its next pointer.
+* An enqueue that needs a slot and finds the cache empty, or needs a late link
+  while one is pending, passes the data stage without any write and is issued
+  again from the FIFO.
+
+While a link is pending:
+
+* its queue is not servable;
+* no enqueue is issued, so an in-flight enqueue drains within two cycles, and
+  the decisions, at most one every two cycles, leave the link's bank free at
+  least every other cycle. The link has priority over refill and spill, so its
+  read and write each get a bank cycle within two cycles, and a link holds its
+  queue for at most 6 cycles;
+* a dequeue decided just before the link was seen (its decision visible one
+  or two cycles after the linking enqueue's read) can reach the old tail as
+  its head. Its data stage compares the head with the link's slot; on a match
+  it takes the link target as the new head and cancels the link. The link
+  therefore never writes a slot that has been dequeued, freed and reused.
+
+A dequeue of an unlinked tail with count 1 drains the queue and does not use
+the next pointer. A drain of an unlinked queue returns only the head slot.
+
+Enqueue issue
+~~~~~~~~~~~~~
+
+An enqueue is issued in a cycle without a decision, with an entry in the FIFO
+and no late link pending, and:
+
+* right behind another enqueue (whose data stage is this cycle), only if the
+  cache holds at least 4 slots, so that neither can be sent back;
+* otherwise if the cache holds at least 2 slots, or holds every free slot of
+  the partition (the pool is nearly empty and nothing more will come from the
+  lists).
+
+An enqueue issued right behind another one can never follow one that is sent
+back, since the first is sent back only with an empty cache or a pending link.
+
+Reset
+~~~~~
+
+A reset clears the FIFO, the pipeline valid bits, the ``backlogged``,
+``unlinked`` and ``queue_servable`` flags, the link, the pool (the counter
+restarts at 0 and the lists and the cache are empty) and the occupancy counts,
+and raises every hold flag. The banks and the regfile keep stale words, which
+are never read: an entry counts only while its queue is backlogged, and a slot
+is read only after it has been written since the reset.
+
+Occupancy and hold
+~~~~~~~~~~~~~~~~~~
+
+The engine counts the descriptors of each beam from their arrival at the input
+FIFO to their dequeue. ``hold_beam[b]`` is registered, and is high while the
+beam holds ``occ_cap - 32`` or more descriptors, while the partition has 32 or
+fewer free slots, and during reset. A stalled beam thus stops at its cap, and
+a faded gateway cannot fill the pool through beams below their caps.
+
+Timing
+~~~~~~
+
+Both macros have a clock-to-output of 218 ps and a setup of 50 ps. The pointer
+loop is cut into three stages, each from a macro output or a flop to a macro
+input or a flop:
+
+* regfile word, forwarding, head select, bank address and enable;
+* bank word, bank select, next pointer into the regfile write data and the
+  forwarding of the next data stage;
+* regfile word, enqueue case, bank grants to the link, refill and spill
+  requests.
+
+The regfile write port (address, mask, tail, count and enable) is driven from
+flops, except the head written by a dequeue, which comes from the bank data.
+The regfile read address comes from the decision register or a FIFO entry
+through two multiplexer levels. The link, refill and spill addresses and data
+come from flops through each bank's source multiplexer. The main bank access
+(address, enable and write data) depends on the regfile word of the same
+cycle, and so do the grants of the other sources.
+
+Top level
+---------
+
+The top level, ``rideau_sched``, carries descriptors from the classifier to
+eight partitions and their answers to four gateway ports. It also holds the
+tables and the commit logic that load the partitions' configuration. Every
+path closes at 1.111 ns at the slow corner, so we give every stretch of the
+spine a register of its own and keep at most one long wire or one
+arithmetic step in a cycle.
+
+Cycle ``n`` is the period after rising edge ``n``. A register is visible in
+cycle ``n`` when it is loaded at edge ``n``. Every partition port is driven
+and sampled by a top flop placed beside that partition's pair. The last top
+stage of every pipeline is therefore next to its pair, and the port budgets
+are the same for all eight copies.
+
+Where the registers sit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Registers
+   * - North end cap
+     - classifier skid buffer and ``cls_ready``, spine FIFO credit counters,
+       dispatch register, ``cls_hold`` output flops, ACM input flops
+   * - Mid-spine
+     - ingress relay (entries down, spine credits and hold flags up), APB
+       block, register block, tables, configuration pipeline, multiplier,
+       commit control, ``sf_strobe`` input flop, reset synchronizers and the
+       reset root
+   * - Beside each pair
+     - one spine FIFO, enqueue sender and wake control per partition, and the
+       flops that drive and sample every partition port
+   * - South end cap
+     - ``ready_gw`` input flops, allocator and grant register, four gateway
+       ports with their credit counters and output flops
+
+The longest wires are the egress ones, about 550 um between the south cap
+and pair 0. Each of them is a wire-only cycle, or a wire followed by the
+8:1 AND-OR select of a gateway port. Ingress and configuration paths cross
+at most about 320 um in a cycle because the relay and the configuration
+root sit at mid-height.
+
+Ingress
+~~~~~~~
+
+A two-entry skid buffer takes the classifier word. ``cls_ready`` is a flop
+that is high while the buffer will hold fewer than two entries after this
+cycle. It therefore falls only when the buffer is full. The head of the
+buffer leaves only with a credit for its partition (beam bits 5 to 3). Each
+partition has 8 credits, one for each entry of its spine FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - ``T``
+     - classifier transfer (``cls_valid`` and ``cls_ready`` high)
+   * - ``D >= T+1``
+     - the head leaves with a spine credit, dispatch register visible ``D+1``
+   * - ``D+2``
+     - relay register at mid-spine
+   * - ``D+3``
+     - entry visible in the spine FIFO beside the pair
+   * - ``X >= D+3``
+     - the sender takes the FIFO head, enqueue drive flops visible ``X+1``,
+       partition port flop visible ``X+2``
+   * - ``X+3``
+     - spine credit back in the north counter (beside the pair ``X+1``,
+       relay ``X+2``)
+
+A spine credit therefore comes back 6 cycles after it was taken, at the
+earliest, and the FIFO depth of 8 covers that round trip. The shortest path
+from a classifier transfer to the partition port is 6 cycles, once ``wake``
+has been held.
+
+The sender sends the FIFO head when it holds one of its 4 enqueue credits and
+the wake rule allows it. A credit returns one cycle after the partition's
+``enq_credit`` flop, through a top flop.
+
+``cls_hold`` is the partition's ``hold_beam`` behind three registers (beside
+the pair, the relay, the output flop). When a partition raises a flag, at
+most 14 descriptors of that beam can already be in the top and in the
+partition's input FIFO (2 in the skid buffer, 8 covered by spine credits and
+4 by enqueue credits). The classifier can send at most 5 more, in the three
+cycles before it sees the flag and the two it is allowed after. These 19
+stay below the margin of 32.
+
+Egress
+~~~~~~
+
+The allocator grants each gateway port that has credit to one partition
+that reported ``ready_gw`` for it. A partition granted in the previous cycle
+is masked, so it gets at most one grant every two cycles on either parity.
+Each partition first asks for one of its ready ports, in rotating order
+over the ports with credit. Each port then picks one asking partition in
+rotating order. No partition can get two grants in a cycle, and the four
+port choices run side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - ``r``
+     - partition ``ready_gw`` flop, beside the pair ``r+1``, south cap ``r+2``
+   * - ``a``
+     - grant register visible in the south cap, credit taken
+   * - ``a+1``
+     - grant drive flop beside the pair
+   * - ``a+2``
+     - partition grant port flop (``g``)
+   * - ``a+3``
+     - partition decision visible (``g+1``)
+   * - ``a+6``
+     - partition ``deq`` port flops
+   * - ``a+7``
+     - answer register beside the pair
+   * - ``a+8``
+     - gateway port flops (``g+6``)
+
+A decision therefore reaches its port exactly 5 cycles later, for every
+partition. Each port keeps the granted partition in a 7-stage delay line and
+selects that partition's answer register in cycle ``a+7``. An answer with
+``deq_valid`` low leaves the slot empty.
+
+Each gateway port has an 8-bit credit counter, 0 after a core reset. A grant
+takes one credit at edge ``a``. A ``gwN_credit`` pulse sampled at edge ``n``
+shows in the counter from cycle ``n+2``. An empty slot at the port in cycle
+``a+8`` gives its credit back from cycle ``a+10``. A write to
+``GW_CREDIT[N]`` adds its value from the fourth cycle after the core takes
+the access. Every sum saturates at 255. The allocator grants only while the
+counter is above 0, so a port never sends without credit.
+
+With a stand-in partition that always answers, the four ports carried 400
+descriptors in 100 cycles under the contiguous map and under the map of
+gateway 0 to partitions 0 and 2, 1 to 1 and 3, 2 to 4 and 6, 3 to 5 and 7.
+
+Configuration pipeline
+~~~~~~~~~~~~~~~~~~~~~~
+
+One in-order pipeline at mid-spine carries every write to the partitions'
+shadow registers, the commit token behind them, and the register reads of
+the large tables. An item issued in cycle ``i`` moves through these stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Visible
+     - Stage
+   * - ``i``
+     - issue: the item and its beam, also one-hot
+   * - ``i+1``
+     - lookup: ``MODCOD``, ``RATE`` or ``RATE_ACTIVE``, ``MAP`` or ``MAP_ACTIVE``
+   * - ``i+2``
+     - operand: ``EFFICIENCY`` of the MODCOD, or the value of a register read
+   * - ``i+3`` to ``i+5``
+     - multiplier: four nibble products, two byte products, sum and truncation
+       to 8.12
+   * - ``i+6``
+     - root register (partition mask, address, data, commit)
+   * - ``i+7``
+     - drive flops beside every pair
+   * - ``i+8``
+     - partition ``cfg`` port flops, shadow register updated from ``i+9``
+
+Issue priority is a register read, then a load item, then an ACM item. A
+commit token takes the root slot in the cycle it is issued, and every stage
+holds for that cycle, so no write shares a cycle with ``cfg_commit``.
+
+A software load sends 138 items: 64 capacities, 64 gateway bits, 8 inverse
+weights, the occupancy cap and the burst allowance. Weights, cap and burst go
+to all eight partitions at once. A capacity is
+``EFFICIENCY[MODCOD[b]] x RATE[b]`` with the shadow rate.
+
+Commit and ACM
+~~~~~~~~~~~~~~
+
+The commit control has four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Leaves when
+   * - IDLE
+     - no software commit pending, ``CTRL.COMMIT`` reads 0
+     - ``CTRL.COMMIT`` is written with 1
+   * - WAKING
+     - waiting for every partition to be ready
+     - all eight are ready (the load starts)
+   * - LOADING
+     - the 138 load items are issued
+     - the last one enters the root register
+   * - LOADED
+     - waiting for a strobe
+     - 4 cycles after the software commit was issued
+
+Partition readiness is the wake rule below, seen at the root. At a strobe
+sampled in cycle ``s``:
+
+* a software commit is issued when the state is LOADED and every partition
+  is ready;
+* otherwise a capacity-only commit is issued when an ACM capacity is waiting,
+  the state is IDLE or WAKING and every partition is ready;
+* nothing is issued within 3 cycles of the previous commit.
+
+The token is in the root register in cycle ``s+1``, in the drive flops in
+``s+2`` and in the partition port flops in ``s+3``. Every partition copies its
+shadow registers into its active ones from ``s+4``. In the same cycle
+``MAP_ACTIVE`` and ``RATE_ACTIVE`` take the shadow values (software commit
+only), ``CTRL.COMMIT`` reads 0 and ``COMMIT_COUNT`` counts the commit.
+
+A software load takes about 157 cycles from the write of ``CTRL.COMMIT`` when
+the partitions answer the wake request at once, so a request is eligible
+from the first strobe after that.
+
+An ACM update is registered at the north cap, then writes ``MODCOD[b]`` and
+marks the beam for recomputation one cycle later. A sweep visits one beam
+per cycle, so every marked beam is reached within 64 cycles. A marked beam
+is issued only in IDLE or WAKING with every partition ready, and is computed
+with ``RATE_ACTIVE``. When its capacity enters the root register, an ACM
+capacity is waiting (``STATUS[9]``) until the next commit of either kind.
+Updates that arrive during LOADING or LOADED stay marked. The load step of
+a beam clears its mark and uses its latest MODCOD, and a beam updated after
+its step is recomputed after the software commit with the newly active
+rate. ACM work never holds a software commit back.
+
+A capacity-only commit is not issued once a load has started, because a
+commit copies every shadow register and the partitions then hold part of the
+new software configuration. An ACM capacity that is waiting when a load
+starts is therefore committed with the software commit.
+
+APB crossing
+~~~~~~~~~~~~
+
+The APB slave runs on ``pclk`` and the registers live in the core. The slave
+takes an access at the edge that samples its access phase, when its own
+request is low and the synchronized acknowledge is low. It loads the address
+and write data into request registers without reset and raises its request.
+The core sees the request through a two-flop synchronizer and does the
+access in one cycle, or for a table read, when the read item reaches the
+operand stage. It then raises its acknowledge, with the error flag and read
+data held stable behind it. The slave sees the acknowledge through its own
+synchronizer, drives ``pready`` for one cycle from a flop and drops the
+request. The core drops the acknowledge once it sees the request low.
+
+``pready`` rises 4 or 5 ``pclk`` cycles after the access phase begins. An
+access that follows another at once may wait for the previous acknowledge to
+fall, so it takes up to 6.
+
+During a core reset the core's handshake keeps working: it acknowledges every
+request it sees with the error flag set and does nothing else. The slave
+never waits on a core that cannot answer, and needs no view of the core
+reset. Because the release of the core reset lags ``rst_n`` by 4 clk cycles
+and the request crosses in at most 3, an access phase sampled while ``rst_n``
+is low always meets the reset at the core.
+
+Resets
+~~~~~~
+
+``rst_n`` goes through a reset synchronizer at mid-spine, then a root
+register, then one leaf register for each region (north cap, mid-spine,
+south cap, each pair). Each partition's ``rst_n`` is driven from a flop fed
+by the root, the same depth as the leaves. Only the two synchronizers have
+asynchronous reset flops. Let ``E`` be the first clk edge after ``rst_n``
+falls and ``F`` the first after it rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - From edge ``E+2`` every top control flop holds its reset value, and
+       from ``E+3`` every partition is in reset. All descriptors in the top
+       are dropped, ``cls_ready`` and every ``gwN_valid`` are low,
+       ``cls_hold`` is all ones, gateway credits are 0 and ignore pulses,
+       every register takes its reset value. APB accesses that reach the
+       core complete with ``pslverr`` and no effect. ``cls_ready`` rises in
+       cycle ``F+4`` (``F+5`` if the synchronizer resolves late).
+       ``cls_hold`` follows the partitions' flags, about 4 cycles later.
+   * - ``presetn`` alone
+     - The slave drops its request and ``pready`` and returns to idle. An
+       access that the core has already seen completes in the core, and
+       nothing else is written. No register and no traffic is affected.
+
+A classifier transfer in cycle ``E`` or ``E+1`` is still taken and is
+dropped by the reset.
+
+``rst_n`` must stay low for at least 48 clk cycles. The top itself needs much
+less. The synchronizer keeps its output low for two edges after the
+release, so every leaf sees at least two reset cycles, and the deepest top
+flop is reset 2 edges after ``E``. The partitions get their reset 3 edges
+after ``E``, and their own clearing must fit in the rest of the 48 cycles.
+The APB crossing adds nothing, because the core answers requests during the
+reset.
+
+``presetn`` must stay low for at least 4 ``pclk`` cycles. The request falls
+at the first ``pclk`` edge of the reset. The core sees it low within 3 clk
+cycles, finishes any table read in at most 6 more and drops its acknowledge,
+all within one ``pclk`` period. The acknowledge synchronizer needs two more
+edges. After 4 cycles the slave therefore sees the true acknowledge, and an
+access in the first cycle after the release starts at once. A shorter reset
+is still safe, because the slave waits for the acknowledge to fall, but
+that first access may wait a few cycles.
+
+Wake rule
+~~~~~~~~~
+
+Beside each pair, the top drives ``wake`` for each partition from a flop. The
+partition has a reason when its spine FIFO holds an entry or the
+configuration root asks every partition to stay awake. The root asks while a
+software commit is pending, an ACM capacity is waiting, a beam is marked or
+a configuration item or token is in flight. ``wake`` stays high for 16
+cycles after the last reason, so that closely spaced descriptors do not wait
+for a new wake round trip each.
+
+A counter records how many consecutive cycles ``wake`` has been high, up to
+8. The top sends ``enq_valid``, ``cfg_valid`` or ``cfg_commit`` to a
+partition only in a cycle in which the counter is at 8 and its sampled
+``awake`` flop is high. The round trip from the ``wake`` flop to that
+``awake`` flop is at most 5 cycles (the partition's port flop, its gate
+decision within 2 cycles, its ``awake`` flop and ours), so the ``awake`` seen then was formed after the partition
+sampled ``wake`` high. Because a partition never closes its gate while it
+samples ``wake`` high, the gate is open and stays open.
+
+The root issues configuration items and commits only after every pair has
+reported this condition. Its own request must have been high for 4 cycles,
+because a report reaches the root two cycles after it was formed at the
+pair. That way the request already held ``wake`` when the report was formed,
+and it keeps ``wake`` high until the last item has left.
+
+Assertions
+~~~~~~~~~~
+
+The RTL checks in simulation that:
+
+* every ``cfg_commit`` reaches all eight partitions in the same cycle, 3
+  cycles after the strobe was sampled, and never with ``cfg_valid``;
+* every valid answer arrives in the slot of the port that granted it, with
+  ``deq_gw`` equal to that port;
+* no enqueue or configuration transfer goes to a partition without ``awake``
+  and 8 cycles of ``wake``, and no enqueue without an enqueue credit;
+* no grant is issued on a port without credit, and no partition is granted
+  in two consecutive cycles;
+* no skid buffer, spine FIFO or credit counter overflows.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a rectangle of 97.2 x 144.72 um (die), with a core of
+95.04 x 142.56 um (1,760 sites by 528 rows), an aspect of 1.5 to 1. The core
+was sized from the first synthesis: 27,563 cells and the five macros take
+7,048 um2 at their Liberty and LEF areas, which is 52% of 13,549 um2.
+Placement, scan flops, port buffers, repair and taps bring it to 56.5%.
+
+The data flow sets the floorplan. Every port is on the east edge, which is
+the long edge that faces the spine, in the order of the data flow: clock and
+reset in the middle, enqueue and configuration above, grant and dequeue
+below. The port flops are held to a 5 um strip along that edge (175 of
+them). The four banks form a 2 x 2 group against the west edge, turned so
+that their pins, which are all on one edge on M4, face east toward the
+logic. The two bank columns are 5 um apart, which leaves room for pin access
+and for the hold buffers at the bank inputs. The queue-state regfile sits
+between the banks and the selector logic, next to the bank pins, because the
+pointer loop runs from regfile to bank and back.
+
+A mirrored copy (MY) is flipped about its vertical axis, so its port edge is
+on the west and it meets the spine from the other side. Every pin keeps its
+height, so each copy sees the same distance from its spine stage to each pin,
+and one set of budgets holds for both orientations.
+
+Top
+~~~
+
+The top is 228.96 x 674.46 um: two partition columns of 97.2 um beside a
+spine of 30.24 um, four pair rows of 144.72 um, plain channels of 10.26 um
+between them (the limit is 12 um) and end caps of 30.24 um. The left copy of
+each pair is R0 and the right one MY, so both port edges face the spine.
+Pair 0 is at the north end. The channels carry only wires, taps and
+repeaters; they have soft placement blockages.
+
+The classifier and ACM pins are on the north edge, the gateway ports on the
+south edge, and APB, ``sf_strobe``, clock and resets on the west edge in the
+middle channel, next to the commit root at mid-height. Scan inputs are in the
+north channel and scan outputs in the south one.
+
+Clocking
+--------
+
+There is one core clock, ``clk``, and the APB clock ``pclk``, which clocks
+only the APB completer in the top. Both are 100 MHz in the shift mode.
+
+Each partition has one integrated clock gate at its clock root, which the
+wake controller drives from the ungated clock. Only the ``rst_n``, ``wake``
+and ``awake`` port flops, the wake controller and the tick flop are on the
+ungated clock. The gate is held open during reset and by ``scan_en``. The
+clock tree below the gate is built to the slow corner, with the SRAM clock
+pins on the register tree, so that the banks are clocked with the flops that
+drive them. The top's tree is balanced to the partitions' insertion delay
+read from their views.
+
+Scan
+----
+
+The partition has 8 chains of 686 to 687 flops, swapped to scan flops after
+the floorplan and stitched by location after the first global placement.
+The kit's scan flop has only an inverted output, so each link inverts.
+``scan_en`` has its own buffer tree. In the top, chain ``c`` (0 to 7) runs
+through chain ``c`` of partitions 0 to 7 in order, chains 8 to 14 hold the
+top's ``clk`` flops (1,571 each) and chain 15 its 64 ``pclk`` flops, so that
+no chain crosses between clocks. The reset synchronizers are not in any
+chain.
+
+Power grid
+----------
+
+The partition has rails on M1 and M2 and straps on M5 and M6, with its
+supply pins on M6. The M5 straps cross the SRAMs' M4 supply pins. The top
+has a mesh on M8 and M9 with vias through M7 to the partitions' M6 and to
+its own M5 and M6 grid, and is fed at bump pads on the M9 straps, with a bump
+column over each strip of banks along the east and west edges. The 3% drop
+limit per rail is shared as 0.3% in the partition and 2.7% in the top, since
+the drops of the two levels add.
+
+Port budgets
+------------
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition port has a flop at the pin inside the partition, and the top drives or
+samples it from a flop of its own in the pair's last spine stage, next to the partition. One
+budget holds for all ports and all eight copies. It is set in the partition constraints as
+two shares of the period, counted from the mean clock arrival at the partition's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Budget in the partition SDC
+     - func (1.111 ns)
+     - shift (10 ns)
+   * - input, max
+     - data arrives at 35% of the period
+     - 389 ps
+     - 3.5 ns
+   * - input, min
+     - 0
+     - 0
+     - 0
+   * - output, max
+     - data must leave by 35% of the period (output delay 65%)
+     - 722 ps
+     - 6.5 ns
+   * - output, min
+     - 0
+     - 0
+     - 0
+
+So on every crossing the launching side keeps 35% of the period and the capturing side
+the rest, less the 30 ps setup uncertainty. We give the capturing side more because that is
+where the hold buffers land.
+
+Launching side, worst case at SS, 0.63 V, 100 C (estimate):
+
+* clock to output of the port flop: 50 to 70 ps (SDFH, LVT);
+* wire from the spine stage to the farthest pin: the pins span 142 um along the partition's
+  spine edge and the spine is 30 um wide, so about 105 um with one repeater, 80 to 100 ps;
+* skew between the top's launching clock and the partition's mean arrival, with the top's
+  tree balanced to the partition's insertion delay: up to 30 ps (the sign-off bar for
+  registers on port paths on ASAP7).
+
+That is 160 to 200 ps against 389 ps, which leaves about half of the launching share for the
+skew behind the gated partition root that only flat timing shows.
+
+Capturing side: the pin-to-flop wire inside the partition is under 5 um (the port flops are
+held to a 5 um strip along the port edge), and the flop's setup is 20 to 30 ps. The rest
+(over 600 ps) is room for hold buffers, which are slow at SS (3 to 5 delay cells, about 150 ps).
+
+The partition's slow view, written from the first placement with ideal clocks (estimate),
+gives 110 to 140 ps from ``clk`` to its outputs (``deq_valid`` 133 ps, ``deq_data[0]`` 112 ps,
+``enq_credit`` 121 ps), against the 359 ps that the output share leaves after the setup
+uncertainty, and 60 to 120 ps of setup at its inputs (``enq_data[0]`` 62 ps, ``grant_valid``
+117 ps, ``cfg_commit`` 114 ps), against about 690 ps. These grow by the clock tree's skew
+behind the root gate, which the views do not have yet.
+
+Minimum delays of 0 assume that the top launches no earlier than the partition's mean
+capture. The top's clock to output at FF (15 to 20 ps) then covers the 8 ps hold
+uncertainty and the flop's hold time. Any skew beyond that is found in flat timing and goes
+into the rebudget.
+
+Top ports
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget (max)
+     - Source
+   * - classifier in
+     - ``cls_valid``, ``cls_data``
+     - clk
+     - 555 ps
+     - specification
+   * - classifier out
+     - ``cls_ready``, ``cls_hold``
+     - clk
+     - 555 ps
+     - our choice, half a period, both from flops
+   * - ACM feedback
+     - ``acm_valid``, ``acm_beam``, ``acm_modcod``
+     - clk
+     - 445 ps
+     - specification
+   * - superframe strobe
+     - ``sf_strobe``
+     - clk
+     - 390 ps
+     - specification
+   * - gateway out
+     - ``gwN_valid``, ``gwN_data``
+     - clk
+     - 500 ps
+     - specification
+   * - gateway credit in
+     - ``gwN_credit``
+     - clk
+     - 500 ps
+     - our choice, like the gateway outputs
+   * - APB in and out
+     - ``psel`` to ``pwdata``; ``prdata``, ``pready``, ``pslverr``
+     - pclk
+     - 3 ns
+     - our choice
+   * - scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - clk
+     - 2 ns in shift, 111 ps in func
+     - specification in shift; in func the scan ports carry nothing, and a tenth of the period keeps them timed without driving repair
+   * - resets
+     - ``rst_n``, ``presetn``
+     - none
+     - bounded to 1.111 ns, no hold check
+     - asynchronous, each only into its reset synchronizer
+
+Every minimum delay is 0. All delays count from the mean clock arrival at the registers
+(``at_mean_arrival``). In shift mode the functional ports keep the same absolute budgets.
+
+Crossings between clk and pclk are bounded to one functional core period each way
+(``set_max_delay -ignore_clock_latency``) and have no hold check. The APB handshake's
+two-flop synchronizers take two cycles, and the address, write data and read data are held
+while the request is up, so one period leaves a cycle of margin.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Before hardening
+     - Flat slack that moved it
+     - After rebudget
+   * - partition input max
+     - 35% (389 ps)
+     - (flat timing to come)
+     -
+   * - partition output max
+     - 65% (722 ps)
+     -
+     -
+   * - partition input and output min
+     - 0
+     -
+     -
+
+Protocol models
+---------------
+
+Two Murphi models were checked before the RTL that they describe was written. ``make model`` runs both, outside CI.
+
+Message model
+~~~~~~~~~~~~~
+
+We model-checked the messages between the top level and the partitions in
+Murphi before writing the RTL. The model is ``model/murphi/messages.m``, and
+``make model`` runs it with rumur outside CI. One rule is one ``clk`` edge.
+Every boundary signal is one register stage, and a partition takes a message
+only at an edge that its clock gate passes. A message that meets a closed gate,
+or that the receiving state does not expect, is an error.
+
+The model covers the enqueue transfers with their credits, the grants and
+dequeue answers with the gateway credits, ``wake`` and ``awake`` with the
+partition's clock gate, and the configuration writes with the commit. The
+classifier, the software, ``sf_strobe``, the gateways' credit returns and the
+allocator's rotation act freely in every cycle. At any point the inputs may
+stop. After that, strobes and gateway credits come every cycle and the design
+must drain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - Partitions
+     - 2, one beam each
+     - 8, eight beams each
+   * - Gateways
+     - 2, with 1 and 2 credits
+     - 4, with up to 255 credits
+   * - Spine FIFO, partition input FIFO
+     - 2 entries, 1 entry
+     - at least the credit round trip, 4 entries
+   * - Descriptors inside the design
+     - at most 2 per beam, 3 in all
+     - 1,024 per partition
+   * - Wake round trip, sleep delay
+     - 4 cycles, more than 4 cycles
+     - 8 cycles, more than 16 cycles
+   * - Remap
+     - beam 0 from gateway 0 to gateway 1, beam 1 on gateway 1
+     - any
+
+The properties are:
+
+* no enqueue, grant, configuration write or commit reaches a closed gate;
+* an enqueue only with a free input entry, at most one grant every two
+  cycles, one answer per gateway and cycle, and no commit beside a
+  configuration write;
+* enqueue and gateway credits are conserved, and are full when the design is
+  empty;
+* every descriptor is in exactly one place, and each beam's descriptors reach
+  the gateway ports in arrival and sequence order across the remap;
+* all partitions take a commit in the same cycle, and the active map is the
+  one last committed;
+* a partition with its gate closed is idle;
+* the design is empty, with every credit back, within 21 cycles after the
+  inputs stop. This replaces a deadlock check, since a stuck state cannot
+  drain.
+
+Results
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rule
+     - Result
+     - States
+     - Time
+   * - ``fixed``
+     - as specified
+     - pass
+     - 2,589,452
+     - 111 to 123 s, 4 threads
+   * - ``old_wake_enqueue``
+     - top sends on a stale ``awake``, descriptors only
+     - fails: enqueue reaches a closed gate (DR-4)
+     - 137
+     - below 1 s
+   * - ``old_wake_commit``
+     - top sends on a stale ``awake``, commits only
+     - fails: commit reaches a closed gate (DR-6)
+     - 43
+     - below 1 s
+   * - ``wake_only_sleep``
+     - partition counts only cycles with ``wake`` low
+     - fails: stale grant taken as the gate closes
+     - 144,901
+     - 10 to 12 s
+
+``make model`` passes when the first run passes and the other three fail on
+the property named. Each verifier takes about 40 s to compile, so the
+whole target takes about 5 minutes.
+
+The model reproduces DR-4 and DR-6 on the rule before the fix. In DR-4 a
+descriptor enters a partition's spine FIFO in cycle 3 and the top sends it in
+cycle 4, when ``wake`` rises, on an ``awake`` that still shows the gate open.
+The partition closes its gate at the end of cycle 4, before it sees ``wake``,
+so it misses the descriptor in cycle 5. DR-6 is the same race with a commit
+request set one cycle before the strobe.
+
+It also found that the sleep condition must count idle cycles, not only cycles
+with ``wake`` low. ``ready_gw`` reaches the allocator late, and the allocator
+masks only last cycle's grantee, so a partition that has just served its last
+descriptor can get one more grant, which ``wake`` does not cover. If the
+partition closes its gate as that grant arrives, the grant or its empty answer
+is lost with the gateway credit. The partition must therefore close its gate only
+after more than 16 consecutive cycles in which it was idle, ``ready_gw`` was 0
+and ``wake`` was low. In the model two such cycles are enough and one fails.
+Idle also requires every pulse output (``enq_credit``, ``deq_valid``,
+``ready_gw``) to be low, because a gated flop holds its value and the top
+samples it every cycle.
+
+The count for ``wake`` held includes the cycle in which the top decides to
+send. The model passes with a count of 2, 3 and 4 and fails with 1, because
+its gate opens in the cycle after ``wake`` is sampled. The full round trip of 8
+cycles makes the rule hold for any opening delay.
+
+The model leaves out classes, tags and shaping (every backlogged beam is
+eligible), the occupancy cap and hold flags, the skid buffer and the spine
+FIFO's credit loop, ACM updates and all configuration values except one map
+entry, the APB domain, resets and scan. It has one beam per partition, so a
+partition never chooses between beams, and only one remap. The latencies are
+shortened: the answer comes one cycle after the grant, the gate opens one
+cycle after ``wake``, and a freed gateway entry returns its credit in the same
+cycle. These are left to the testbench.
+
+Queue pipeline model
+~~~~~~~~~~~~~~~~~~~~
+
+The queue engine's pipeline was model-checked before its RTL was written, in
+``model/murphi/queue_pipeline.m`` (``make model-queue``). One rule is one
+clock cycle, and the state holds every table and register of the engine: the
+regfile entries, the ``backlogged`` and ``unlinked`` flags, the registered
+``queue_servable``, the bank words, the input FIFO, the decision register, the
+data-stage, write-stage and last-write registers, the free-pointer cache, the
+reset counter, the free lists, the refill in flight and the late link. Each
+cycle the environment may decide one servable queue (never in two
+consecutive cycles) and may put one descriptor into the FIFO.
+
+The model has only the stalls and bypasses of the RTL: forwarding of the
+write presented in the same cycle and of the last write, a regfile read at
+the edge of a write to the same entry returning an unknown word, field masks,
+dequeue priority on the read port and the banks, the three enqueue cases,
+replay of an enqueue, the enqueue issue levels, the late link with its
+cancellation by a dequeue of the old tail, the throttle, and the free pool
+with two-slot nodes, fill, spill and refill in rotation.
+
+It checks:
+
+* ownership: a ghost owner for each slot (counter, cache, list, refill, a
+  queue's descriptor, a queue's reserved tail), moved in the cycle the design
+  moves the slot, with an assertion on every move and every bank write; every
+  free slot is found exactly once in the free structures, and the free count
+  matches;
+* data and order: each descriptor carries a sequence number of its queue, and
+  a dequeue must read the number recorded for that slot and the next one due
+  for its queue; with nothing in flight, each queue's chain runs in order from
+  its head to its reserved or unlinked tail;
+* the forwarding rule (review item DR-1): every view built in the data stage,
+  and every count written back, equals the queue's true count;
+* start tags (review item DR-10), with a scheduler stand-in that charges each
+  head once: at the tag update if the queue is then backlogged, or on a rising
+  ``queue_backlogged`` while no service is in flight;
+* deadlock: no state stutters, and from every state the engine can reach one
+  with nothing in flight, every queue empty and every slot free.
+
+Idle fields are left undefined (the entry of an empty queue, the word of a
+free slot, the next pointer of an unlinked tail, the fields of an empty
+stage), so that reading one is an error. A dequeue that used a next pointer
+not yet written would therefore fail. Covers show that every path was reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Size
+     - States
+     - Time
+     - Result
+   * - two queues
+     - 2 queues, 4 slots, 2 banks, 2 lists
+     - 3,718,948
+     - 247 s
+     - pass
+   * - six slots
+     - 1 queue, 6 slots, 2 banks, 2 lists
+     - 3,989,109
+     - 264 s
+     - pass
+   * - stale write
+     - two queues, no same-cycle forwarding
+     - 4 cycles
+     - under 1 s
+     - fails: write built from a stale count
+   * - early activation
+     - two queues, activation during a service
+     - 11 cycles
+     - under 1 s
+     - fails: head charged twice
+
+Times are with four threads, most of them spent on the liveness property.
+Two sizes are needed because at four slots the lists never hold two nodes, and
+with one queue no second queue can meet a pending link.
+
+What it found:
+
+* Without the same-cycle forwarding, two enqueues to one queue in consecutive
+  cycles write count 1 instead of 2. The same switch, in other traces, lets a
+  dequeue read one cycle after an enqueue return the slot that now holds the
+  new descriptor, and lets an enqueue one cycle after a drain write into the
+  reserved slot that the drain has just freed.
+* With activation allowed while a service is in flight, a queue served at
+  ``d`` that drains in ``d+2`` and takes a new descriptor read in ``d+1`` is
+  charged twice at ``d+4``: once by the tag update and once by the rising
+  ``queue_backlogged``.
+* An enqueue issued right behind one that is sent back cannot occur, since the
+  pair level and the pending link are exactly the conditions for a replay. The
+  design has no squash logic for it, and an assertion holds the rule.
+
+What it leaves out:
+
+* the full sizes (64 queues, 1,024 slots, 4 banks, 4 lists, a 16-entry cache),
+  so cache overflow and the throttle level are derived in `Free slots`_ and
+  asserted in the RTL, not checked here;
+* lengths and handles (a sequence number modulo 3 stands for them);
+* occupancy counts, hold flags, ``engine_idle``, the FIFO's credits, reset
+  during traffic and the gateway field of a decision;
+* the real scheduler, replaced by a stand-in that decides any servable queue
+  with a start tag, which allows more orders than the selector does.
+
+Each counterexample is a directed case of the unit testbench: enqueues one
+and three cycles after each dequeue read at queue depths 1 to 3, a dequeue one
+and two cycles after an enqueue read, and a dequeue in the late-link window.
+
+Sizes and margins
+-----------------
+
+The partition's size is set by its class queues. Synthesis of the partition
+alone gave these counts (runs classes-6, classes-7 and ci-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class queues per beam
+     - Cells
+     - Registers
+   * - 6
+     - 23,897
+     - 4,853
+   * - 7
+     - 25,543
+     - 5,173
+   * - 8
+     - 27,563
+     - 5,493
+
+We build with 7 class queues per beam, the count nearest the planned 26,000
+cells. Each class costs about 1,800 cells, most of them in its 8 tag
+registers of 32 bits and its share of the three-stage selector. A
+classifier class 7 is stored in class 6.
+
+The plan budgeted about 2,000 hold cells per partition at the SRAM inputs
+(DR-13). With the SRAM clock pins hung on the register tree, so that each
+SRAM is clocked with the flops that drive it, the first routed partition
+(run route-1) needed 421 hold cells in all, 173 of them at the 438 SRAM
+inputs and at most 3 on one input. The outline keeps the 5 um channel
+between the bank columns.
+
+The top's own logic came to 39,723 cells at its first synthesis, 2.2 times
+the estimate of 18,000. Most of it is storage that the interface requires:
+the shadow and active tables with their reset values (3,712 flops), the
+spine FIFOs beside the pairs and the pipeline stages of the spine.
+
+Timing margins at the slow corner, before flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack
+     - Run
+   * - Min-tag compare in the selector (tag loop)
+     - +29.5 ps, routed and extracted
+     - route-1
+   * - Length x weight product (tag loop)
+     - +32.5 ps at placement
+     - part-place-2
+   * - Free-pointer cache update (pointer loop)
+     - +57.3 ps, routed and extracted
+     - route-1
+   * - Partition hold at FF
+     - +8.8 ps, routed and extracted
+     - route-1
+
+Verification
+------------
+
+The top-level testbench is self-checking and written from this plan and the
+interface note, with a reference model in SystemVerilog that keeps unbounded
+tags. It has nine runs, about 30 s together in Verilator. Every departure is
+checked for loss, duplication, order within and across classes against the
+model, the sequence field, the shaping bound, credit, and the gateway that
+the active map gives at the decision cycle. The partition is tested where it
+stands, in all eight copies. The partition has unit benches of its own for
+the queue engine and the scheduler side.
+
+The RTL carries immediate assertions for the rules that are not visible at
+the ports: the commit reaches all eight partitions in one cycle, every grant
+is answered at its fixed latency on the granted gateway, no transfer reaches
+a closed clock gate, and no send is made without credit. The bench turns
+them on once the reset has reached every register.
+
+Known weaknesses
+----------------
+
+* A queue whose late link is pending is skipped for up to 6 cycles, so
+  another class of its beam with a later start tag can go first. This needs
+  an empty pool and never changes the order within a class.
+* A beam is served at most once every 9 cycles, so a gateway needs five
+  backlogged, eligible beams in a partition for that partition's full rate.
+* A grant can find every beam of its gateway locked or ineligible, because
+  ``ready_gw`` is a registered view. The answer is then empty and its credit
+  returns. With one backlogged beam on a gateway, about three grants in four
+  come back empty.
+* The top's size is 2.2 times its estimate, and its spine is nearly full at
+  placement.
