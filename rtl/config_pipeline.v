@@ -2,7 +2,7 @@
 module config_pipeline (
   input  wire         clk,
   input  wire         reset_n,
-  // ACM feedback
+  // ACM feedback from the north end cap
   input  wire         acm_valid,
   input  wire [5:0]   acm_beam,
   input  wire [5:0]   acm_modcod,
@@ -60,7 +60,7 @@ module config_pipeline (
   // The commit token takes the root slot for one cycle and holds the stages.
   wire advance = ~commit_issue;
 
-  // ACM INPUT
+  // ACM STAGE
   always @(posedge clk) begin
     if (!reset_n) begin
       modcod_write <= 1'b0;
@@ -92,7 +92,10 @@ module config_pipeline (
   wire        load_capacity = take_load & (load_step < 8'd64);
   wire [5:0]  clear_beam    = take_acm ? scan_beam : load_step[5:0];
   wire [63:0] clear_mask    = {63'd0, advance & (take_acm | load_capacity)} << clear_beam;
-  wire [63:0] set_mask      = {63'd0, modcod_write} << modcod_beam;
+
+  // The decode is gated by the valid, so the beam register, which has no
+  // reset, never makes dirty unknown after power-up.
+  wire [63:0] set_mask      = modcod_write ? (64'd1 << modcod_beam) : 64'd0;
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -144,6 +147,9 @@ module config_pipeline (
   end
 
   // ISSUE STAGE
+  // The kind of every stage, and the index and flags that leave the product
+  // stage, have a reset, so that no decision reads a register that power-up
+  // leaves unknown.
   reg       issue_valid;
   reg [2:0] issue_kind;
   reg [5:0] issue_index;
@@ -163,7 +169,9 @@ module config_pipeline (
   // The beam is also kept one-hot, so that the 64-entry lookups need no
   // index fan-out tree in the next cycle.
   always @(posedge clk) begin
-    if (advance && take_any) begin
+    if (!reset_n) begin
+      issue_kind <= KIND_CAPACITY;
+    end else if (advance && take_any) begin
       table_select <= 64'd1 << issue_index_next;
       issue_index  <= issue_index_next;
       issue_last   <= take_load & (load_step == LOAD_STEPS - 8'd1);
@@ -206,7 +214,9 @@ module config_pipeline (
   end
 
   always @(posedge clk) begin
-    if (advance && issue_valid) begin
+    if (!reset_n) begin
+      lookup_kind <= KIND_CAPACITY;
+    end else if (advance && issue_valid) begin
       lookup_kind   <= issue_kind;
       lookup_index  <= issue_index;
       lookup_select <= issue_select;
@@ -254,7 +264,9 @@ module config_pipeline (
   end
 
   always @(posedge clk) begin
-    if (advance && lookup_valid) begin
+    if (!reset_n) begin
+      operand_kind <= KIND_CAPACITY;
+    end else if (advance && lookup_valid) begin
       operand_kind  <= lookup_kind;
       operand_index <= lookup_index;
       operand_last  <= lookup_last;
@@ -312,26 +324,35 @@ module config_pipeline (
   end
 
   always @(posedge clk) begin
-    if (advance && operand_valid) begin
-      partial_kind  <= operand_kind;
-      partial_index <= operand_index;
-      partial_last  <= operand_last;
-      partial_acm   <= operand_acm;
-      partial_map   <= operand_map;
-    end
-    if (advance && partial_valid) begin
-      summed_kind  <= partial_kind;
-      summed_index <= partial_index;
-      summed_last  <= partial_last;
-      summed_acm   <= partial_acm;
-      summed_map   <= partial_map;
-    end
-    if (advance && summed_valid) begin
-      product_kind  <= summed_kind;
-      product_index <= summed_index;
-      product_last  <= summed_last;
-      product_acm   <= summed_acm;
-      product_map   <= summed_map;
+    if (!reset_n) begin
+      partial_kind  <= KIND_CAPACITY;
+      summed_kind   <= KIND_CAPACITY;
+      product_kind  <= KIND_CAPACITY;
+      product_index <= 6'd0;
+      product_last  <= 1'b0;
+      product_acm   <= 1'b0;
+    end else begin
+      if (advance && operand_valid) begin
+        partial_kind  <= operand_kind;
+        partial_index <= operand_index;
+        partial_last  <= operand_last;
+        partial_acm   <= operand_acm;
+        partial_map   <= operand_map;
+      end
+      if (advance && partial_valid) begin
+        summed_kind  <= partial_kind;
+        summed_index <= partial_index;
+        summed_last  <= partial_last;
+        summed_acm   <= partial_acm;
+        summed_map   <= partial_map;
+      end
+      if (advance && summed_valid) begin
+        product_kind  <= summed_kind;
+        product_index <= summed_index;
+        product_last  <= summed_last;
+        product_acm   <= summed_acm;
+        product_map   <= summed_map;
+      end
     end
   end
 

@@ -12,7 +12,7 @@ module egress_allocator (
 );
 
   reg  [31:0] ready_seen;
-  reg  [15:0] partition_mask;          // rotation mask of each partition over the ports
+  reg  [31:0] partition_mask;          // rotation mask of each partition over the ports
   reg  [31:0] port_mask;               // rotation mask of each port over the partitions
 
   reg  [31:0] request;                 // port wanted by each partition, one-hot
@@ -81,7 +81,7 @@ module egress_allocator (
       ready_seen     <= 32'd0;
       grant_valid    <= 8'd0;
       port_grant     <= 4'd0;
-      partition_mask <= 16'd0;
+      partition_mask <= 32'd0;
       port_mask      <= 32'd0;
     end else begin
       ready_seen  <= partition_ready;

@@ -7,7 +7,7 @@ module gateway_port (
   input  wire [2:0]   grant_partition,
   input  wire         credit_in,          // gwN_credit
   input  wire         credit_add,
-  input  wire [7:0]   credit_add_value,
+  input  wire [7:0]   credit_add_value,   // held until the next credit write
   input  wire [7:0]   answer_valid,
   input  wire [551:0] answer_word,        // 69 bits per partition
   output wire         credit_available,
@@ -45,7 +45,9 @@ module gateway_port (
     end
   end
 
-  assign slot_select = {7'd0, delay_valid[7]} << delay_partition[7];
+  // The select is gated by its valid bit, so an unwritten stage never makes
+  // it unknown after power-up.
+  assign slot_select = delay_valid[7] ? (8'd1 << delay_partition[7]) : 8'd0;
 
   always @* begin
     selected_answer = 69'd0;
@@ -75,12 +77,11 @@ module gateway_port (
   // the late grant only picks one of two sums.
   reg        credit_pulse;
   reg        add_pending;
-  reg  [7:0] add_value;
   reg  [8:0] credit_increase;
   reg  [9:0] credit_increase_taken;      // increase less one, two's complement
 
   wire       empty_return     = slot_expected & ~gw_valid;
-  wire [8:0] increase_next    = (add_pending ? {1'b0, add_value} : 9'd0) + {8'd0, credit_pulse} + {8'd0, empty_return};
+  wire [8:0] increase_next    = (add_pending ? {1'b0, credit_add_value} : 9'd0) + {8'd0, credit_pulse} + {8'd0, empty_return};
   wire [9:0] credit_sum       = {2'd0, credit_count} + {1'b0, credit_increase};
   wire [9:0] credit_sum_taken = {2'd0, credit_count} + credit_increase_taken;
   wire [7:0] credit_kept      = (credit_sum > 10'd255) ? 8'd255 : credit_sum[7:0];
@@ -99,12 +100,6 @@ module gateway_port (
       credit_increase       <= increase_next;
       credit_increase_taken <= {1'b0, increase_next} - 10'd1;
       credit_count          <= grant_issue ? credit_taken : credit_kept;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (credit_add) begin
-      add_value <= credit_add_value;
     end
   end
 

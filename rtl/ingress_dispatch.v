@@ -19,12 +19,15 @@ module ingress_dispatch (
   reg  [1:0]  skid_count;
 
   // SPINE FIFO CREDITS
-  reg  [3:0]  spine_credit [0:7];
+  // One credit for each entry of a spine FIFO.
+  localparam [2:0] SPINE_CREDITS = 3'd6;
+
+  reg  [2:0]  spine_credit [0:7];
 
   wire        transfer        = cls_valid & cls_ready;
   wire [62:0] head            = skid_entry[read_pointer];
   wire [2:0]  head_partition  = head[62:60];
-  wire        head_has_credit = spine_credit[head_partition] != 4'd0;
+  wire        head_has_credit = spine_credit[head_partition] != 3'd0;
   wire        pop             = (skid_count != 2'd0) & head_has_credit;
   wire [1:0]  skid_count_next = skid_count + {1'b0, transfer} - {1'b0, pop};
 
@@ -52,21 +55,23 @@ module ingress_dispatch (
   always @(posedge clk) begin
     for (int partition = 0; partition < 8; partition = partition + 1) begin
       if (!reset_n) begin
-        spine_credit[partition] <= 4'd8;
+        spine_credit[partition] <= SPINE_CREDITS;
       end else begin
         spine_credit[partition] <= spine_credit[partition]
-                                 - {3'd0, pop && head_partition == partition[2:0]}
-                                 + {3'd0, credit_return[partition]};
+                                 - {2'd0, pop && head_partition == partition[2:0]}
+                                 + {2'd0, credit_return[partition]};
       end
     end
   end
 
   // DISPATCH
+  // The decode is gated by pop, so an unwritten skid entry never makes the
+  // valid unknown after power-up.
   always @(posedge clk) begin
     if (!reset_n) begin
       dispatch_valid <= 8'd0;
     end else begin
-      dispatch_valid <= {7'd0, pop} << head_partition;
+      dispatch_valid <= pop ? (8'd1 << head_partition) : 8'd0;
     end
   end
 
@@ -90,7 +95,7 @@ module ingress_dispatch (
     if (reset_n) begin
       assert (!transfer || skid_count != 2'd2);
       for (int partition = 0; partition < 8; partition = partition + 1) begin
-        assert (spine_credit[partition] <= 4'd8);
+        assert (spine_credit[partition] <= SPINE_CREDITS);
       end
     end
   end

@@ -56,6 +56,7 @@ module register_block (
   localparam [1:0] STATE_IDLE       = 2'd0;
   localparam [1:0] STATE_READ_ISSUE = 2'd1;
   localparam [1:0] STATE_READ_WAIT  = 2'd2;
+  localparam [1:0] STATE_ACCESS     = 2'd3;
 
   wire request_seen;
 
@@ -65,9 +66,32 @@ module register_block (
     .data_out (request_seen)
   );
 
+  // CAPTURED REQUEST
+  // The request fields are copied once the synchronized request is seen, when
+  // the handshake holds them stable, and every decode reads the copy. Beside
+  // the synchronizer, only these flops then sample the pclk domain.
+  reg  [1:0]  state;
+  reg  [11:2] access_address;
+  reg  [15:0] access_write_data;
+  reg         access_write;
+
+  wire capture = request_seen & ~acknowledge & (state == STATE_IDLE);
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      access_address    <= 10'd0;
+      access_write_data <= 16'd0;
+      access_write      <= 1'b0;
+    end else if (capture) begin
+      access_address    <= request_address;
+      access_write_data <= request_write_data;
+      access_write      <= request_write;
+    end
+  end
+
   // DECODE
-  wire [3:0] region = request_address[11:8];
-  wire [5:0] word   = request_address[7:2];
+  wire [3:0] region = access_address[11:8];
+  wire [5:0] word   = access_address[7:2];
 
   wire in_registers   = region == REGION_REGISTERS;
   wire is_id          = in_registers & (word == 6'd0);
@@ -85,21 +109,19 @@ module register_block (
 
   // Shadow tables, the efficiency table and CTRL are locked while a commit is pending.
   wire locked         = is_ctrl | is_cap | is_burst | is_weight | is_map | is_rate | is_efficiency;
-  wire blocked        = request_write & locked & commit_pending;
-  wire table_read     = ~request_write & in_table;
+  wire blocked        = access_write & locked & commit_pending;
+  wire table_read     = ~access_write & in_table;
 
   // CORE HANDSHAKE
-  reg  [1:0] state;
+  wire start        = state == STATE_ACCESS;
+  wire write_enable = start & access_write & ~blocked;
 
-  wire start        = request_seen & ~acknowledge & (state == STATE_IDLE);
-  wire write_enable = start & request_write & ~blocked;
-
-  assign commit_request    = write_enable & is_ctrl & request_write_data[0];
+  assign commit_request    = write_enable & is_ctrl & access_write_data[0];
   assign map_write         = write_enable & is_map;
   assign rate_write        = write_enable & is_rate;
   assign efficiency_write  = write_enable & is_efficiency;
   assign table_write_index = word;
-  assign table_write_data  = request_write_data[15:0];
+  assign table_write_data  = access_write_data;
 
   assign read_request = state == STATE_READ_ISSUE;
   assign read_active  = (region == REGION_MAP_ACTIVE) | (region == REGION_RATE_ACTIVE);
@@ -158,10 +180,15 @@ module register_block (
         response_error <= 1'b1;
       end
     end else begin
-      if (start && !table_read) begin
-        acknowledge        <= 1'b1;
+      if (capture) begin
+        state <= STATE_ACCESS;
+      end else if (start && !table_read) begin
+        // An APB reset may have dropped the request since the capture. The
+        // access still completes, but is not acknowledged.
+        state              <= STATE_IDLE;
+        acknowledge        <= request_seen;
         response_error     <= blocked;
-        response_read_data <= request_write ? 32'd0 : direct_value;
+        response_read_data <= access_write ? 32'd0 : direct_value;
       end else if (start) begin
         state <= STATE_READ_ISSUE;
       end else if (state == STATE_READ_ISSUE && !commit_issue) begin
@@ -190,13 +217,18 @@ module register_block (
       end
     end else if (write_enable) begin
       if (is_cap) begin
-        occupancy_cap <= request_write_data[10:0];
+        occupancy_cap <= access_write_data[10:0];
       end
       if (is_burst) begin
-        burst_allowance <= request_write_data[15:0];
+        burst_allowance <= access_write_data;
       end
-      if (is_weight) begin
-        inverse_weight[word[2:0]*16 +: 16] <= request_write_data[15:0];
+      // A write with a constant part select for each class, because a part
+      // select with a variable offset on the left side came out wrong in the
+      // netlist that the mutation check reads.
+      for (int class_index = 0; class_index < 8; class_index = class_index + 1) begin
+        if (is_weight && word[2:0] == class_index[2:0]) begin
+          inverse_weight[class_index*16 +: 16] <= access_write_data;
+        end
       end
     end
   end
@@ -212,7 +244,7 @@ module register_block (
 
   always @(posedge clk) begin
     if (write_enable && is_credit) begin
-      credit_add_value <= request_write_data[7:0];
+      credit_add_value <= access_write_data[7:0];
     end
   end
 

@@ -130,6 +130,27 @@ module rideau_sched (
     .dispatch_entry (dispatch_entry)
   );
 
+  // ACM INPUT STAGE
+  // The ACM pins are registered at the north edge with nothing in front but
+  // the reset of the valid, because their input delay leaves too little of
+  // the cycle for the wire to mid-spine.
+  reg        acm_valid_north;
+  reg  [5:0] acm_beam_north;
+  reg  [5:0] acm_modcod_north;
+
+  always @(posedge clk) begin
+    if (!reset_north_n) begin
+      acm_valid_north <= 1'b0;
+    end else begin
+      acm_valid_north <= acm_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    acm_beam_north   <= acm_beam;
+    acm_modcod_north <= acm_modcod;
+  end
+
   // MID-SPINE RELAY
   wire [7:0]  relay_valid;
   wire [59:0] relay_entry;
@@ -273,9 +294,9 @@ module rideau_sched (
   config_pipeline configuration (
     .clk               (clk),
     .reset_n           (reset_middle_n),
-    .acm_valid         (acm_valid),
-    .acm_beam          (acm_beam),
-    .acm_modcod        (acm_modcod),
+    .acm_valid         (acm_valid_north),
+    .acm_beam          (acm_beam_north),
+    .acm_modcod        (acm_modcod_north),
     .modcod_write      (modcod_write),
     .modcod_beam       (modcod_beam),
     .modcod_value      (modcod_value),

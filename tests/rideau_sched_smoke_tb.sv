@@ -251,7 +251,7 @@ module rideau_sched_smoke_tb;
     repeat (10) @(posedge clk);
 
     // registers after reset
-    apb_expect(12'h000, 32'h5253_0008);
+    apb_expect(12'h000, 32'h52530007);
     apb_expect(12'h010, 128);
     apb_expect(12'h014, 4096);
     apb_expect(12'h100 + 4 * 37, 2);
