@@ -640,10 +640,10 @@ Where the registers sit
      - classifier skid buffer and ``cls_ready``, spine FIFO credit counters,
        dispatch register, ``cls_hold`` output flops, ACM input flops
    * - Mid-spine
-     - ingress relay (entries down, spine credits and hold flags up), APB
-       block, register block, tables, configuration pipeline, multiplier,
-       commit control, ``sf_strobe`` input flop, reset synchronizers and the
-       reset root
+     - ingress relay (entries down, spine credits and hold flags up), ACM
+       stage, APB block, register block, tables, configuration pipeline,
+       multiplier, commit control, ``sf_strobe`` input flop, reset
+       synchronizers and the reset root
    * - Beside each pair
      - one spine FIFO, enqueue sender and wake control per partition, and the
        flops that drive and sample every partition port
@@ -664,7 +664,7 @@ A two-entry skid buffer takes the classifier word. ``cls_ready`` is a flop
 that is high while the buffer will hold fewer than two entries after this
 cycle. It therefore falls only when the buffer is full. The head of the
 buffer leaves only with a credit for its partition (beam bits 5 to 3). Each
-partition has 8 credits, one for each entry of its spine FIFO.
+partition has 6 credits, one for each entry of its spine FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -686,10 +686,23 @@ partition has 8 credits, one for each entry of its spine FIFO.
      - spine credit back in the north counter (beside the pair ``X+1``,
        relay ``X+2``)
 
-A spine credit therefore comes back 6 cycles after it was taken, at the
-earliest, and the FIFO depth of 8 covers that round trip. The shortest path
-from a classifier transfer to the partition port is 6 cycles, once ``wake``
-has been held.
+A credit taken in cycle ``D`` is therefore usable again from cycle ``D+6``
+at the earliest, so the spine credit round trip is 6 cycles. We make each
+spine FIFO exactly that deep:
+
+* With 6 credits the north end cap can send one entry per cycle to a
+  partition whose sender takes every entry at once, because the first credit
+  is back in the cycle after the sixth is spent.
+* A FIFO never holds more entries than its partition has credits out, so 6
+  entries cannot overflow.
+* More entries would help only while the sender waits for an enqueue credit
+  or for ``wake``. The partition then takes at most one entry every two
+  cycles, and that rate, not the spine, limits the beam. Deeper FIFOs would
+  only hold more descriptors behind a stalled partition.
+
+The shortest path from a classifier transfer to the partition port is 6
+cycles, once ``wake`` has been held. The workload run still accepts 1,000
+descriptors per 1,000 cycles with mixed beams, against the 990 required.
 
 The sender sends the FIFO head when it holds one of its 4 enqueue credits and
 the wake rule allows it. A credit returns one cycle after the partition's
@@ -697,10 +710,10 @@ the wake rule allows it. A credit returns one cycle after the partition's
 
 ``cls_hold`` is the partition's ``hold_beam`` behind three registers (beside
 the pair, the relay, the output flop). When a partition raises a flag, at
-most 14 descriptors of that beam can already be in the top and in the
-partition's input FIFO (2 in the skid buffer, 8 covered by spine credits and
+most 12 descriptors of that beam can already be in the top and in the
+partition's input FIFO (2 in the skid buffer, 6 covered by spine credits and
 4 by enqueue credits). The classifier can send at most 5 more, in the three
-cycles before it sees the flag and the two it is allowed after. These 19
+cycles before it sees the flag and the two it is allowed after. These 17
 stay below the margin of 32.
 
 Egress
@@ -833,12 +846,33 @@ A software load takes about 157 cycles from the write of ``CTRL.COMMIT`` when
 the partitions answer the wake request at once, so a request is eligible
 from the first strobe after that.
 
-An ACM update is registered at the north cap, then writes ``MODCOD[b]`` and
-marks the beam for recomputation one cycle later. A sweep visits one beam
-per cycle, so every marked beam is reached within 64 cycles. A marked beam
-is issued only in IDLE or WAKING with every partition ready, and is computed
-with ``RATE_ACTIVE``. When its capacity enters the root register, an ACM
-capacity is waiting (``STATUS[9]``) until the next commit of either kind.
+An ACM update passes two register stages before it reaches the tables. The ACM
+pins are on the north edge with an input delay of 445 ps, which leaves too
+little of the cycle for the wire of about 330 um to mid-spine. The first stage
+is therefore a plain input register in the north end cap, with only the reset
+of ``acm_valid`` in front of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - ``n``
+     - ``acm_*`` sampled, input flops in the north end cap
+   * - ``n+1``
+     - ACM stage at mid-spine
+   * - ``n+2``
+     - ``MODCOD[b]`` holds the new index and beam ``b`` is marked
+   * - ``i >= n+3``
+     - the sweep issues the beam into the configuration pipeline
+   * - ``i+6``
+     - capacity in the root register, ``STATUS[9]`` set
+
+The sweep visits one beam per cycle, so a marked beam is reached within 64
+cycles while the pipeline is free. A marked beam is issued only in IDLE or
+WAKING with every partition ready, and is computed with ``RATE_ACTIVE``.
+When its capacity enters the root register, an ACM capacity is waiting
+(``STATUS[9]``) until the next commit of either kind.
 Updates that arrive during LOADING or LOADED stay marked. The load step of
 a beam clears its mark and uses its latest MODCOD, and a beam updated after
 its step is recomputed after the software commit with the newly active
@@ -856,12 +890,23 @@ The APB slave runs on ``pclk`` and the registers live in the core. The slave
 takes an access at the edge that samples its access phase, when its own
 request is low and the synchronized acknowledge is low. It loads the address
 and write data into request registers without reset and raises its request.
-The core sees the request through a two-flop synchronizer and does the
-access in one cycle, or for a table read, when the read item reaches the
-operand stage. It then raises its acknowledge, with the error flag and read
-data held stable behind it. The slave sees the acknowledge through its own
-synchronizer, drives ``pready`` for one cycle from a flop and drops the
-request. The core drops the acknowledge once it sees the request low.
+The core sees the request through a two-flop synchronizer. In the first
+cycle in which it sees the request, it copies the address, write data and
+direction into access registers of its own. In the next cycle it does the
+access from that copy, or for a table read, issues a read item and answers
+when the item reaches the operand stage. It then raises its acknowledge,
+with the error flag and read data held stable behind it. The slave sees the
+acknowledge through its own synchronizer, drives ``pready`` for one cycle
+from a flop and drops the request. The core drops the acknowledge once it
+sees the request low.
+
+The request registers do not change between the request and the
+acknowledge, so they are stable when the core copies them. Every decode,
+table write and read select works from the access registers, inside the
+core domain. Only the 27 access flops and the first flop of the request
+synchronizer are timed against the crossing bound of one core period, and
+no table register is. The access registers are reset with the core, so no
+decode is unknown after power-up.
 
 ``pready`` rises 4 or 5 ``pclk`` cycles after the access phase begins. An
 access that follows another at once may wait for the previous acknowledge to
@@ -900,11 +945,19 @@ falls and ``F`` the first after it rises.
        ``cls_hold`` follows the partitions' flags, about 4 cycles later.
    * - ``presetn`` alone
      - The slave drops its request and ``pready`` and returns to idle. An
-       access that the core has already seen completes in the core, and
-       nothing else is written. No register and no traffic is affected.
+       access that the core has already copied completes in the core
+       without an acknowledge, and nothing else is written. No register and
+       no traffic is affected.
 
 A classifier transfer in cycle ``E`` or ``E+1`` is still taken and is
 dropped by the reset.
+
+No decision in the top reads a register that power-up leaves unknown. The
+stage kinds and product flags of the configuration pipeline, the allocator's
+rotation masks and the APB access registers have a reset, and every decode of
+a beam, partition or slot number from a register without reset is gated by a
+valid bit that has one. A four-state simulation therefore shows no unknown
+control signal once the reset has reached every leaf.
 
 ``rst_n`` must stay low for at least 48 clk cycles. The top itself needs much
 less. The synchronizer keeps its output low for two edges after the
@@ -914,14 +967,15 @@ after ``E``, and their own clearing must fit in the rest of the 48 cycles.
 The APB crossing adds nothing, because the core answers requests during the
 reset.
 
-``presetn`` must stay low for at least 4 ``pclk`` cycles. The request falls
-at the first ``pclk`` edge of the reset. The core sees it low within 3 clk
-cycles, finishes any table read in at most 6 more and drops its acknowledge,
-all within one ``pclk`` period. The acknowledge synchronizer needs two more
+``presetn`` must stay low for at least 4 ``pclk`` cycles. The request falls at
+the first ``pclk`` edge of the reset. The core sees it low within 3 clk cycles
+and finishes an access that it has already copied in at most 7 more. Its
+acknowledge is therefore low within 12 clk cycles of that edge, before the
+second ``pclk`` edge of the reset. The acknowledge synchronizer needs two more
 edges. After 4 cycles the slave therefore sees the true acknowledge, and an
-access in the first cycle after the release starts at once. A shorter reset
-is still safe, because the slave waits for the acknowledge to fall, but
-that first access may wait a few cycles.
+access in the first cycle after the release starts at once. A shorter reset is
+still safe, because the slave waits for the acknowledge to fall, but that
+first access may wait a few cycles.
 
 Wake rule
 ~~~~~~~~~
@@ -962,7 +1016,8 @@ The RTL checks in simulation that:
   and 8 cycles of ``wake``, and no enqueue without an enqueue credit;
 * no grant is issued on a port without credit, and no partition is granted
   in two consecutive cycles;
-* no skid buffer, spine FIFO or credit counter overflows.
+* no skid buffer, spine FIFO or credit counter overflows, and no spine FIFO
+  pointer passes its last entry.
 
 Floorplan
 ---------
@@ -1476,10 +1531,16 @@ SRAM is clocked with the flops that drive it, the first routed partition
 inputs and at most 3 on one input. The outline keeps the 5 um channel
 between the bank columns.
 
-The top's own logic came to 39,723 cells at its first synthesis, 2.2 times
-the estimate of 18,000. Most of it is storage that the interface requires:
-the shadow and active tables with their reset values (3,712 flops), the
-spine FIFOs beside the pairs and the pipeline stages of the spine.
+The top's own logic came to 39,723 cells at its first synthesis (run
+top-place-2), 2.2 times the estimate of 18,000. Most of it is storage that
+the interface requires: the shadow and active tables with their reset values
+(3,712 flops), the spine FIFOs beside the pairs and the pipeline stages of
+the spine. Cutting the spine FIFOs from 8 to 6 entries, the measured credit
+round trip, and dropping duplicated credit values brought it to 37,410 cells
+and 10,114 registers at synthesis. Each flop costs about three cells here (the
+flop, an inverter that keeps its polarity and an enable mux), so gating the
+clocks of the FIFO entries and table rows by their write enables is the next
+step toward the estimate.
 
 Timing margins at the slow corner, before flat timing:
 
