@@ -35,7 +35,7 @@ $$($(2)_STAMPS)/grid: FORCE
 $$($(2)_STAMPS)/placement: FORCE
 	$$(call stage_stamp,PLACEMENT,flow/scan_stitch.tcl,$$($(2)_CONFIG))
 $$($(2)_STAMPS)/clock_tree: FORCE
-	$$(call stage_stamp,CLOCK TREE,flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl,$$($(2)_CONFIG))
+	$$(call stage_stamp,CLOCK TREE,$$(or $$(wildcard flow/$(1)/clock_tree_*.tcl),flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl),$$($(2)_CONFIG))
 $$($(2)_STAMPS)/global_route: FORCE
 	$$(call stage_stamp,GLOBAL ROUTE,$$(wildcard flow/$(1)/global_route_prepare.tcl) flow/global_route_finish.tcl,$$($(2)_CONFIG))
 $$($(2)_STAMPS)/detailed_route: FORCE
@@ -95,15 +95,17 @@ grt-part: $(PART_RESULTS)/5_1_grt.odb
 route-part: $(PART_RESULTS)/5_2_route.odb $(PART_RESULTS)/5_2_route.odb.def
 $(eval $(call level_stages,sched_part,PART))
 
-# Abstract and timing views for the top, one corner a session, from the last database that the partition has
-PART_VIEW_STAGE ?= 3_place
+# Abstract and timing views for the top, one corner a session. They come from the routed partition, so that
+# their clock tree delays give the insertion delay that the top's tree is balanced to.
+PART_VIEW_STAGE ?= 5_2_route
 PART_VIEWS := $(BUILD)/flow/views/sched_part
 part-views: $(PART_VIEWS)/sched_part.lef
 $(PART_VIEWS)/sched_part.lef: $(PART_RESULTS)/$(PART_VIEW_STAGE).odb flow/sched_part/views.tcl
 	@mkdir -p $(PART_VIEWS)
 	for corner in slow typical fast; do \
 	  $(PART_ORFS) run RUN_SCRIPT=$(abspath flow/sched_part/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_ODB=$(abspath $<) VIEW_DIR=$(abspath $(PART_VIEWS)) VIEWS_WITHOUT_DRIVERS=1 || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_ODB=$(abspath $<) VIEW_DIR=$(abspath $(PART_VIEWS)) VIEWS_WITHOUT_DRIVERS=1 \
+	    $(call timing_options,$(PART_VIEW_STAGE)) || exit 1; \
 	done
 
 # Worst paths of the partition at one stage and both corners, in the functional mode. Behind the tree the clocks
@@ -133,11 +135,15 @@ TOP_RESULTS := $(BUILD)/flow/results/asap7/rideau_sched/base
 TOP_LOGS := $(BUILD)/flow/logs/asap7/rideau_sched/base
 TOP_STAMPS := $(BUILD)/flow/stamps/rideau_sched
 
-.PHONY: synth-top place-top timing-top
+.PHONY: synth-top place-top cts-top grt-top timing-top
 synth-top: $(TOP_RESULTS)/1_synth.odb
 place-top: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb.def
-timing-top: $(TOP_RESULTS)/3_place.odb
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=timing REPORT_ODB=$(abspath $<) REPORT_PATHS=20
+cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+TOP_TIMING_STAGE ?= 3_place
+timing-top: $(TOP_RESULTS)/$(TOP_TIMING_STAGE).odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=timing_$(TOP_TIMING_STAGE) \
+	  REPORT_ODB=$(abspath $<) REPORT_PATHS=20 $(call timing_options,$(TOP_TIMING_STAGE))
 $(TOP_STAMPS)/synthesis: $(PART_VIEWS)/sched_part.lef
 $(eval $(call level_stages,rideau_sched,TOP))
 

@@ -37,5 +37,7 @@ ci-step-part-flow:
 ci-step-part-early: $(PART_PLACED_DEF)
 	signoff run signoff/sched_part.toml --early $(PART_PLACED_DEF) --out $(BUILD)/signoff/ci_early_sched_part
 
-ci-step-top-early: $(TOP_SYNTH_NETLIST)
+# The top's early check needs only the partition's pins and arcs, so CI takes the views from its placement.
+ci-step-top-early:
+	$(MAKE) --no-print-directory PART_VIEW_STAGE=3_place $(TOP_SYNTH_NETLIST)
 	signoff run signoff/rideau_sched.toml --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/signoff/ci_early_rideau_sched

@@ -20,3 +20,7 @@ cts-2,sched_part,2026-12-25,4_cts,33.7,0.0,10.0,,,7374,29802,b39a049
 grt-3,sched_part,2026-12-25,5_1_grt,24.7,0.0,10.5,2,,7390,29953,b39a049
 route-2,sched_part,2026-12-25,5_2_route,30.4,0.0,6.5,2,0,7398,29953,b39a049
 top-place-5,rideau_sched,2026-12-25,3_place,-14.2,-14.2,10.1,,,115220,,b39a049 with uncommitted top edits (ACM input stage, APB crossing, spine FIFO)
+top-place-6,rideau_sched,2026-12-25,3_place,28.8,0.0,9.5,,,115218,51403,0b6518a
+top-place-7,rideau_sched,2026-12-25,3_place,64.4,0.0,11.2,,,115182,50915,0b6518a
+cts-top-1,rideau_sched,2026-12-25,4_cts,57.6,0.0,10.0,,,115232,51526,0b6518a
+grt-top-1,rideau_sched,2026-12-25,5_1_grt,105.2,0.0,10.6,56,,116596,67974,0b6518a

@@ -69,3 +69,21 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export SCAN_FIRST_CHAIN = 8
 export SCAN_CHAINS = 8
+
+# CLOCK TREE
+# One tree a clock from the slow corner's LVT buffers. The partitions are sinks, and the tree is balanced to the
+# insertion delay of their own trees, which their views give. Repair follows the constraints read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -no_gate_clones -max_skew 30 -max_slew 60 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export PRE_CTS_TCL = flow/rideau_sched/clock_tree_prepare.tcl
+export POST_CTS_TCL = flow/rideau_sched/clock_tree_finish.tcl
+export CLOCK_TREE_SDC = constraints/rideau_sched_func.sdc
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
+                    HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+# The stock repair after global routing bars the delay cells for hold as well, so the flow's own repair runs instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = flow/global_route_finish.tcl
