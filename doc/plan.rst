@@ -1025,11 +1025,13 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is a rectangle of 97.2 x 144.72 um (die), with a core of
-95.04 x 142.56 um (1,760 sites by 528 rows), an aspect of 1.5 to 1. The core
-was sized from the first synthesis: 27,563 cells and the five macros take
-7,048 um2 at their Liberty and LEF areas, which is 52% of 13,549 um2.
-Placement, scan flops, port buffers, repair and taps bring it to 56.5%.
+The partition is a rectangle of 94.878 x 142.56 um (die), with a core of
+92.718 x 140.4 um (1,717 sites by 520 rows), an aspect of 1.5 to 1. The core
+is sized from the synthesis with seven class queues per beam (run ci-2): the
+cells and the five macros take 6,768 um2 at their Liberty and LEF areas,
+which is 52% of the core. At eight classes the same rule gave 95.04 x
+142.56 um, and placement, scan flops, port buffers, repair and taps brought
+it to 56.5% (run part-place-2).
 
 The data flow sets the floorplan. Every port is on the east edge, which is
 the long edge that faces the spine, in the order of the data flow: clock and
@@ -1050,9 +1052,10 @@ and one set of budgets holds for both orientations.
 Top
 ~~~
 
-The top is 228.96 x 674.46 um: two partition columns of 97.2 um beside a
-spine of 30.24 um, four pair rows of 144.72 um, plain channels of 10.26 um
-between them (the limit is 12 um) and end caps of 30.24 um. The left copy of
+The top's outline is derived from the partition's abstract. It is
+224.316 x 665.82 um: two partition columns of 94.878 um beside a spine of
+30.24 um, four pair rows of 142.56 um, plain channels of 10.26 um between
+them (the limit is 12 um), end caps of 30.24 um and a margin of 2.16 um. The left copy of
 each pair is R0 and the right one MY, so both port edges face the spine.
 Pair 0 is at the north end. The channels carry only wires, taps and
 repeaters; they have soft placement blockages.
