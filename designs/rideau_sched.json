@@ -78,7 +78,9 @@
       "+test=fade",
       "+test=registers",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=partitions"
+      "+test=partitions",
+      "+test=selection",
+      "+test=pool"
     ],
     "timescale": "1ns/1ps"
   },

@@ -236,7 +236,8 @@ module rideau_sched_tb;
   int        random_permille = 1000;
   int        random_length_min = 64;
   int        random_length_max = 1500;
-  int        random_class_mode = 0;      // 0 balanced, 1 any class, 2 fixed, 3 balanced below the top class
+  int        random_class_mode = 0;      // 0 balanced, 1 any class, 2 fixed, 3 balanced below the top class,
+                                         // 4 balanced except the fixed class
   int        random_fixed_class = 0;
   int        random_outstanding_limit = 0;
   bit        random_lowest_beam = 0;     // offer the beam with the fewest outstanding
@@ -253,13 +254,13 @@ module rideau_sched_tb;
     return 40'(handle_count * 64'h9E3779B97F) ^ 40'h5A5A000000;
   endfunction
 
-  function automatic int balanced_class(int b, int classes);
+  function automatic int balanced_class(int b, int classes, int skip = -1);
     int best = 0;
     int best_count = 1 << 30;
     int start = random_below(classes);
     for (int i = 0; i < classes; i++) begin
       int c = (start + i) % classes;
-      if (model.beams[b].waiting[c].size() < best_count) begin
+      if (c != skip && model.beams[b].waiting[c].size() < best_count) begin
         best = c;
         best_count = model.beams[b].waiting[c].size();
       end
@@ -321,7 +322,8 @@ module rideau_sched_tb;
         offer.class_sent = random_class_mode == 0 ? balanced_class(b, registers.num_classes)
                          : random_class_mode == 1 ? random_below(MAX_CLASSES)
                          : random_class_mode == 2 ? random_fixed_class
-                         : balanced_class(b, registers.num_classes - 1);
+                         : random_class_mode == 3 ? balanced_class(b, registers.num_classes - 1)
+                         : balanced_class(b, registers.num_classes, random_fixed_class);
         offer.length = random_range(random_length_min, random_length_max);
         offer.ignore_hold = 0;
         offer.not_before = 0;
@@ -1363,6 +1365,60 @@ module rideau_sched_tb;
   // SHAPING
   localparam int STALL_CYCLES = 100000;
 
+  // LONE BEAMS AND ELIGIBILITY
+  localparam int LONE_CREDITS = 2;
+  localparam int LONE_WINDOW  = 1200;
+
+  longint lone_rate_clear[NUM_GATEWAYS];
+
+  // Local beam 0 of partitions 0, 2, 4 and 6, one on each port, backlogged.
+  task automatic measure_lone_beams(output longint rate[NUM_GATEWAYS]);
+    longint start[NUM_GATEWAYS];
+    for (int i = 0; i < 150; i++)
+      for (int n = 0; n < NUM_GATEWAYS; n++)
+        send(16 * n, 2, random_range(64, 1500), 1);
+    wait_cycles(400);
+    for (int n = 0; n < NUM_GATEWAYS; n++)
+      start[n] = model.beams[16 * n].departures;
+    wait_cycles(LONE_WINDOW);
+    for (int n = 0; n < NUM_GATEWAYS; n++)
+      rate[n] = model.beams[16 * n].departures - start[n];
+    `WAIT_FOR(model.beams[0].outstanding() == 0 && model.beams[16].outstanding() == 0
+              && model.beams[32].outstanding() == 0 && model.beams[48].outstanding() == 0, 20000,
+              "the lone beams to drain")
+  endtask
+
+  // Every beam starts at its floor of -4,096 bytes with capacity 0. Three
+  // lengths take D_b to exactly 0 and a one-byte descriptor then leaves it
+  // just above, or two lengths take it to +256 bytes.
+  task automatic charge_to_zero(int pass);
+    longint due[NUM_BEAMS];
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      int c = b % registers.num_classes;
+      due[b] = model.beams[b].departures + 2;
+      send(b, c, 1000 + b, 1);
+      if ((b + pass) % 2 == 0) begin
+        send(b, c, 1500, 1);
+        send(b, c, 1596 - b, 1);
+        send(b, c, 1, 1);
+        due[b] += 2;
+      end
+      else
+        send(b, c, 3352 - b, 1);
+      send(b, c, 64, 1);
+    end
+    wait_sent();
+    `WAIT_FOR(model.outstanding_total() <= NUM_BEAMS, 4000, "the charges to reach the ports")
+    wait_cycles(600);
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      string level = (b + pass) % 2 == 0 ? "0" : "+256 bytes";
+      if (model.beams[b].departures < due[b])
+        fail($sformatf("beam %0d did not send at a credit difference of %s", b, level));
+      else if (model.beams[b].departures > due[b] || model.beams[b].outstanding() != 1)
+        fail($sformatf("beam %0d sent above a credit difference of 0 (level %s)", b, level));
+    end
+  endtask
+
   task automatic test_shaping();
     longint bytes_start[NUM_BEAMS];
     longint window_start;
@@ -1433,6 +1489,67 @@ module rideau_sched_tb;
       sent = model.beams[5].departures;
       send(5, 3, 2000);
       wait_beam_served(5, sent + 1, 2000);
+    end
+    end_subtest();
+
+    // With two credits on each port a lone beam is credit bound, so its rate
+    // shows every grant that the top spends or holds back elsewhere.
+    begin_subtest("shaping_lone_beam_rates");
+    bring_up();
+    for (int n = 0; n < NUM_GATEWAYS; n++) begin
+      set_gateway(n, GATEWAY_SINK);
+      load_credits(n, LONE_CREDITS);
+    end
+    measure_lone_beams(lone_rate_clear);
+    end_subtest();
+
+    // Capacity 0 keeps D_b where the services leave it. On alternate beams
+    // the lengths reach exactly 0, where one more descriptor leaves, or
+    // 256 bytes above it, where none does. Above 0 no descriptor leaves later.
+    begin_subtest("shaping_eligible_at_zero_every_beam");
+    apb_write_ok(addr_efficiency(0), 0);
+    commit_known();
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        apb_write_ok(addr_efficiency(0), FULL_EFFICIENCY);
+        commit_known();
+        wait_drained();
+        wait_cycles(300);
+        apb_write_ok(addr_efficiency(0), 0);
+        commit_known();
+      end
+      charge_to_zero(pass);
+    end
+    end_subtest();
+
+    // Every beam but one on each port holds a descriptor that may not leave,
+    // so ready_gw must not call for a grant on their behalf.
+    begin_subtest("shaping_ready_only_for_eligible_beams");
+    begin
+      longint rate_held[NUM_GATEWAYS];
+      apb_write_ok(addr_efficiency(1), FULL_EFFICIENCY);
+      for (int n = 0; n < NUM_GATEWAYS; n++)
+        acm_updates(16 * n, 1);
+      wait_cycles(300);
+      strobe_only();
+      wait_cycles(40);
+      registers.capacity_commits++;
+      for (int n = 0; n < NUM_GATEWAYS; n++)
+        settle_capacity(16 * n, registers.capacity_active(16 * n));
+      `WAIT_FOR(model.beams[0].outstanding() == 0 && model.beams[16].outstanding() == 0
+                && model.beams[32].outstanding() == 0 && model.beams[48].outstanding() == 0, 2000,
+                "the lone beams to send their held descriptors")
+      measure_lone_beams(rate_held);
+      for (int n = 0; n < NUM_GATEWAYS; n++) begin
+        $display("beam %0d sent %0d alone and %0d beside held beams in %0d cycles", 16 * n,
+                 lone_rate_clear[n], rate_held[n], LONE_WINDOW);
+        if (rate_held[n] < lone_rate_clear[n] - 2 || rate_held[n] > lone_rate_clear[n] + 2)
+          fail($sformatf("beam %0d sent %0d descriptors in %0d cycles beside beams that may not send, %0d alone",
+                         16 * n, rate_held[n], LONE_WINDOW, lone_rate_clear[n]));
+      end
+      apb_write_ok(addr_efficiency(0), FULL_EFFICIENCY);
+      commit_known();
+      wait_drained();
     end
     end_subtest();
   endtask
@@ -2244,6 +2361,375 @@ module rideau_sched_tb;
     end_subtest();
   endtask
 
+  // SELECTION
+  // One class is left idle while another one moves v_b 3.5 x 2^30 past its
+  // tag, so that modulo 2^32 the idle tag reads as half of 2^30 ahead and
+  // only the sweep keeps it behind v_b. Four services, planned from the
+  // model's unbounded tags, make up the distance, and a short fifth one
+  // leaves the busy class's tag just above v_b.
+  localparam longint WRAP_LAG        = 64'd3758096384;
+  localparam int     WRAP_WEIGHT     = 65535;
+  localparam int     PAIRS_PER_CLASS = 200;
+
+  task automatic plan_wrap(int b, int idle, int busy, output int lengths[4]);
+    longint vtime = model.beams[b].tags.vtime;
+    longint start = model.beams[b].tags.tag[busy] > vtime ? model.beams[b].tags.tag[busy] : vtime;
+    longint total = (WRAP_LAG + model.beams[b].tags.tag[idle] - start) / WRAP_WEIGHT;
+    for (int i = 0; i < 4; i++)
+      lengths[i] = int'(total / 4) + (i == 0 ? int'(total % 4) : 0);
+  endtask
+
+  // Manual credits for count descriptors of each of the 16 beams of every
+  // port, so that a port stops again once they are used.
+  task automatic credits_per_beam(int count);
+    for (int n = 0; n < NUM_GATEWAYS; n++)
+      pulse_credits(n, 16 * count);
+  endtask
+
+  task automatic wait_all_served(longint due[NUM_BEAMS], int limit, string what);
+    bit done = 0;
+    int waited = 0;
+    while (!done && waited < limit) begin
+      @(tick);
+      waited++;
+      done = 1;
+      for (int b = 0; b < NUM_BEAMS; b++)
+        if (model.beams[b].departures < due[b])
+          done = 0;
+    end
+    if (!done)
+      fail($sformatf("timed out after %0d cycles waiting for %s", waited, what));
+  endtask
+
+  // Port cycle of the second of two descriptors less that of the first,
+  // the second one sent a given number of cycles after the first.
+  task automatic pair_offset(int first_beam, int first_class, int b, int c, int delay, output longint offset);
+    longint due_first = model.beams[first_beam].departures + 1;
+    longint due = model.beams[b].departures + 1 + (first_beam == b);
+    longint first_port = -1;
+    longint second_port = -1;
+    int     waited = 0;
+    send(first_beam, first_class, 100, 1);
+    wait_cycles(delay);
+    send(b, c, 100, 1);
+    while ((model.beams[first_beam].departures < due_first || model.beams[b].departures < due) && waited < 600) begin
+      @(tick);
+      waited++;
+      if (first_port < 0 && model.beams[first_beam].departures >= due_first)
+        first_port = model.beam_last_departure[first_beam];
+      if (model.beams[b].departures >= due)
+        second_port = model.beam_last_departure[b];
+    end
+    if (second_port < 0)
+      fail($sformatf("beam %0d class %0d did not leave after beam %0d class %0d", b, c, first_beam, first_class));
+    offset = second_port - first_port;
+    wait_cycles(40);
+  endtask
+
+  // Local beams lane and lane + 4 of partition 2 x lane, on port lane. A
+  // descriptor of another beam first shows when the second one's queue turns
+  // servable: a rise in cycle g + n of the first one's service puts the
+  // second decision 11 + n cycles after the first.
+  task automatic activation_lane(int lane);
+    longint other[int];
+    int     window[$];
+    int     late = -1;
+    for (int delay = 14; delay <= 32; delay++) begin
+      longint offset;
+      pair_offset(17 * lane + 1, 0, 17 * lane, 0, delay, offset);
+      other[delay] = offset;
+      if (offset >= 12 && offset <= 16)
+        window.push_back(delay);
+      else if (offset > 16 && late < 0)
+        late = delay;
+    end
+    if (window.size() == 0 || late < 0) begin
+      fail($sformatf("no delay puts a rise in partition %0d in a service's first five cycles", 2 * lane));
+      return;
+    end
+    for (int k = 0; k < 2; k++) begin
+      int b = 17 * lane + 4 * k;
+      for (int c = 0; c < registers.num_classes; c++) begin
+        bit sooner = 0;
+        window.push_back(late);
+        foreach (window[i]) begin
+          int     delay = window[i];
+          longint offset;
+          // another class of the same beam: an activation, as for another beam
+          if (delay != late) begin
+            pair_offset(b, (c + 1) % registers.num_classes, b, c, delay, offset);
+            if (offset != other[delay])
+              fail($sformatf("beam %0d class %0d, activated during a service of class %0d, left %0d cycles after it, %0d beside another beam",
+                             b, c, (c + 1) % registers.num_classes, offset, other[delay]));
+          end
+          // the same class: within the first five cycles it joins with no activation, one cycle sooner
+          pair_offset(b, c, b, c, delay, offset);
+          if (offset > other[delay] || (other[delay] > 16 && offset != other[delay]))
+            fail($sformatf("beam %0d class %0d left %0d cycles after its own previous descriptor, %0d beside another beam",
+                           b, c, offset, other[delay]));
+          if (other[delay] <= 16 && offset == other[delay] - 1)
+            sooner = 1;
+        end
+        void'(window.pop_back());
+        if (!sooner)
+          fail($sformatf("beam %0d class %0d was activated again by an arrival during its own service", b, c));
+      end
+    end
+  endtask
+
+  task automatic test_selection();
+    int weights[MAX_CLASSES];
+    watchdog_cycles = 200000;
+
+    // DR-2 on every beam and class, each class in turn left idle. Offered
+    // together with the busy class, the idle class must go first.
+    begin_subtest("selection_idle_tag_wrap_every_class");
+    bring_up();
+    for (int c = 0; c < MAX_CLASSES; c++)
+      weights[c] = WRAP_WEIGHT;
+    program_weights(weights);
+    commit_known();
+    for (int round = 0; round < registers.num_classes; round++) begin
+      int     idle[NUM_BEAMS];
+      int     busy[NUM_BEAMS];
+      longint due[NUM_BEAMS];
+
+      // short service of the class that then stays idle
+      for (int b = 0; b < NUM_BEAMS; b++) begin
+        idle[b] = (round + b) % registers.num_classes;
+        busy[b] = (idle[b] + 1 + b / 8 % (registers.num_classes - 1)) % registers.num_classes;
+        due[b] = model.beams[b].departures + 1;
+        send(b, idle[b], 64, 1);
+      end
+      credits_per_beam(1);
+      wait_all_served(due, 2000, "the idle classes' services");
+
+      // the busy class moves v_b
+      for (int b = 0; b < NUM_BEAMS; b++) begin
+        int lengths[4];
+        plan_wrap(b, idle[b], busy[b], lengths);
+        foreach (lengths[i])
+          send(b, busy[b], lengths[i], 1);
+        send(b, busy[b], 64, 1);
+        due[b] += 5;
+      end
+      credits_per_beam(5);
+      wait_all_served(due, 4000, "the busy classes' services");
+
+      // both classes offered together, with no credit until both have arrived
+      for (int b = 0; b < NUM_BEAMS; b++) begin
+        send(b, idle[b], 64, 1);
+        send(b, busy[b], 64, 1);
+        due[b] += 2;
+      end
+      wait_sent();
+      wait_cycles(ARRIVAL_BOUND + 2 * 2 * 8 + 20);
+      credits_per_beam(2);
+      wait_all_served(due, 2000, "the idle and busy classes' last services");
+    end
+    check_order_kept('1, "idle tag wrap on every class");
+    end_subtest();
+
+    // Activation on every beam and class, with a second descriptor offered
+    // at each distance from the first one's service. Four partitions on four
+    // ports run side by side.
+    begin_subtest("selection_activation_beside_service");
+    for (int c = 0; c < MAX_CLASSES; c++)
+      weights[c] = 256;
+    program_weights(weights);
+    commit_known();
+    open_gateways();
+    fork
+      activation_lane(0);
+      activation_lane(1);
+      activation_lane(2);
+      activation_lane(3);
+    join
+    end_subtest();
+
+    // DR-10 on every class and beam: pairs on one class, the second close
+    // behind the first one's service, while the other classes stay backlogged.
+    begin_subtest("selection_pairs_every_class");
+    begin
+      bit [63:0] mask = '0;
+      for (int p = 0; p < NUM_PARTITIONS; p++)
+        mask[9 * p] = 1'b1;
+      for (int phase = 0; phase < registers.num_classes; phase++) begin
+        longint pairs = 0;
+        traffic_off();
+        wait_drained();
+        for (int c = 0; c < MAX_CLASSES; c++)
+          weights[c] = c == phase ? 256 : 1024;
+        program_weights(weights);
+        commit_known();
+        random_fixed_class = phase;
+        traffic_on(mask, 1000, 200, 1500, 4, 0, 16);
+        while (pairs < PAIRS_PER_CLASS) begin
+          @(tick);
+          for (int b = 0; b < NUM_BEAMS; b++)
+            if (mask[b]) begin
+              bit queued = offering && offer_directed && offer.beam == b;
+              foreach (directed[j])
+                if (directed[j].beam == b)
+                  queued = 1;
+              if (!queued && model.beams[b].waiting[phase].size() == 0) begin
+                send(b, phase, random_range(200, 1500), 0, cycle);
+                send(b, phase, random_range(200, 1500), 0, cycle + random_range(0, 24));
+                pairs++;
+              end
+            end
+        end
+      end
+      traffic_off();
+      wait_drained();
+      check_order_kept(mask, "pairs on every class");
+    end
+    end_subtest();
+  endtask
+
+  // POOL
+  // Beams 0 to 3 of every partition sit on port 0 (partitions 0 to 3) or 1,
+  // beams 4 to 7 on port 2 or 3. Every port takes manual credits only.
+  localparam int POOL_DRAINED = 64;   // descriptors of the four drain queues of a partition
+
+  function automatic int hold_port(int p);
+    return p / 4;
+  endfunction
+
+  task automatic pool_map();
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      int gateway = b % 8 < 4 ? hold_port(b / 8) : 2 + hold_port(b / 8);
+      if (registers.map_shadow[b] != gateway)
+        apb_write_ok(addr_map(b), gateway);
+    end
+    commit_known();
+    model.settle_map();
+  endtask
+
+  function automatic int hold_queues();
+    return 4 * registers.num_classes;
+  endfunction
+
+  // Descriptors for the queues of beams 0 to 3 of every partition in turn.
+  task automatic send_hold_round(int count);
+    for (int i = 0; i < count; i++)
+      for (int p = 0; p < NUM_PARTITIONS; p++)
+        send(8 * p + i % hold_queues() / registers.num_classes, i % hold_queues() % registers.num_classes,
+             random_range(64, 1500), 1);
+  endtask
+
+  // Class 0 of beams first to first + count - 1 of every partition in turn.
+  task automatic send_beam_round(int count, int first, int beams);
+    for (int i = 0; i < count; i++)
+      for (int p = 0; p < NUM_PARTITIONS; p++)
+        send(8 * p + first + i % beams, 0, random_range(64, 1500), 1);
+  endtask
+
+  // Credits go in steps of at most 128 a port, so that no counter saturates.
+  task automatic drain_ports(int count[NUM_GATEWAYS]);
+    int left[NUM_GATEWAYS] = count;
+    bit more = 1;
+    while (more) begin
+      longint due[NUM_GATEWAYS];
+      more = 0;
+      for (int n = 0; n < NUM_GATEWAYS; n++) begin
+        int step = left[n] < 128 ? left[n] : 128;
+        pulse_credits(n, step);
+        left[n] -= step;
+        due[n] = model.port_departed[n] + step;
+        if (left[n] > 0)
+          more = 1;
+      end
+      `WAIT_FOR(model.port_departed[0] >= due[0] && model.port_departed[1] >= due[1]
+                && model.port_departed[2] >= due[2] && model.port_departed[3] >= due[3], 4000,
+                "the credited descriptors to leave")
+    end
+  endtask
+
+  task automatic check_stored(int expected, string where);
+    for (int p = 0; p < NUM_PARTITIONS; p++)
+      if (model.partition_outstanding(p) != expected)
+        fail($sformatf("partition %0d holds %0d descriptors %s, expected %0d", p,
+                       model.partition_outstanding(p), where, expected));
+  endtask
+
+  task automatic test_pool();
+    int held;
+    watchdog_cycles = 200000;
+
+    // The reset counter hands out slots in bank pairs, so every reserved tail
+    // taken from it sits in an odd bank. All 1,024 slots of every partition
+    // go to eight queues and come back first, so that later tails sit in any
+    // bank.
+    begin_subtest("pool_every_slot_from_the_counter");
+    bring_up(2047);
+    pool_map();
+    send_beam_round(POOL_SLOTS, 0, 8);
+    wait_sent(10000);
+    wait_cycles(200);
+    check_stored(POOL_SLOTS, "from the reset counter");
+    drain_ports('{4 * POOL_SLOTS / 2, 4 * POOL_SLOTS / 2, 4 * POOL_SLOTS / 2, 4 * POOL_SLOTS / 2});
+    end_subtest();
+
+    // DR-11 and R-14 with the free lists in use. The pool is used up again,
+    // with an unlinked tail in every queue, the drain queues put 68 slots back
+    // through the cache and the lists, and an enqueue into each unlinked hold
+    // queue then starts a late link while the cache refills from the lists.
+    begin_subtest("pool_late_links_beside_refills");
+    send_beam_round(POOL_DRAINED, 4, 4);
+    // the drain queues take 68 slots and the hold queues the rest, each with
+    // a reserved tail that one more descriptor then fills
+    held = POOL_SLOTS - POOL_DRAINED - 4;
+    send_hold_round(held);
+    send_beam_round(4, 4, 4);
+    wait_sent(10000);
+    wait_cycles(200);
+    check_stored(POOL_SLOTS, "after a full drain");
+    drain_ports('{0, 0, 4 * (POOL_DRAINED + 4), 4 * (POOL_DRAINED + 4)});
+    send_hold_round(hold_queues());
+    wait_sent(4000);
+    wait_cycles(200);
+    check_stored(held + hold_queues(), "after the late links");
+    end_subtest();
+
+    // R-14 in every partition: with the pool used up, enqueues into drain
+    // queue 4 race its dequeues, so that a dequeue can reach a tail whose
+    // link is still pending, while dequeues of the hold queues free slots.
+    begin_subtest("pool_late_links_beside_dequeues");
+    send_hold_round(POOL_SLOTS - held - 2 * hold_queues());
+    for (int i = 0; i < 60; i++) begin
+      send_beam_round(1, 4, 1);
+      send_hold_round(1);
+      pulse_credits(hold_port(0), 4);
+      pulse_credits(hold_port(4), 4);
+      wait_cycles(random_range(0, 12));
+      pulse_credits(2, 4);
+      pulse_credits(3, 4);
+      wait_cycles(random_range(6, 20));
+    end
+    end_subtest();
+
+    // Every handle comes back once, and the pool then takes 1,024 descriptors
+    // in every partition again.
+    begin_subtest("pool_whole_after_drain");
+    release_gateways();
+    for (int n = 0; n < NUM_GATEWAYS; n++)
+      load_credits(n, GATEWAY_CREDITS);
+    wait_drained(20000);
+    exhaust_credits(0, 0);
+    exhaust_credits(1, 32);
+    exhaust_credits(2, 4);
+    exhaust_credits(3, 36);
+    for (int n = 0; n < NUM_GATEWAYS; n++)
+      set_gateway(n, GATEWAY_MANUAL);
+    send_beam_round(POOL_SLOTS, 0, 8);
+    wait_sent(10000);
+    wait_cycles(200);
+    check_stored(POOL_SLOTS, "after the late links and a full drain");
+    drain_ports('{4 * POOL_SLOTS / 2, 4 * POOL_SLOTS / 2, 4 * POOL_SLOTS / 2, 4 * POOL_SLOTS / 2});
+    end_subtest();
+  endtask
+
   // PARTITIONS
   task automatic test_partitions();
     bit [63:0] probes = '0;
@@ -2391,6 +2877,24 @@ module rideau_sched_tb;
     if (test_name == "partitions") begin
       selected = 1;
       test_partitions();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #0.5;
+    if (test_name == "selection") begin
+      selected = 1;
+      test_selection();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #0.5;
+    if (test_name == "pool") begin
+      selected = 1;
+      test_pool();
       finish_bench();
     end
   end
