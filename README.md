@@ -51,8 +51,9 @@ partition's clock tree, hold repair and routing with no router violation.
 
 Open, listed in `signoff/pending` where sign-off judges it:
 
-- the mutant bars: 19 of 30 caught over the partition's modules and 22 of 30
-  over the top's, against 26 (control logic passes at both levels);
+- the partition's mutant bar: 25 of 30 caught over its modules, against 26
+  (control logic 18 of 20 passes); the top's passes with 27 of 30 and 19 of
+  20 (CI run on commit 94b17fd);
 - coverage, gate-level simulation, equivalence of the routed netlist,
   crossings, DRC, LVS, IR drop, power and a whole sign-off run of either
   level, none of which has run yet;
