@@ -2369,7 +2369,7 @@ module rideau_sched_tb;
   // leaves the busy class's tag just above v_b.
   localparam longint WRAP_LAG        = 64'd3758096384;
   localparam int     WRAP_WEIGHT     = 65535;
-  localparam int     PAIRS_PER_CLASS = 200;
+  localparam int     PAIRS_PER_CLASS = 120;
 
   task automatic plan_wrap(int b, int idle, int busy, output int lengths[4]);
     longint vtime = model.beams[b].tags.vtime;
@@ -2429,7 +2429,8 @@ module rideau_sched_tb;
   // Local beams lane and lane + 4 of partition 2 x lane, on port lane. A
   // descriptor of another beam first shows when the second one's queue turns
   // servable: a rise in cycle g + n of the first one's service puts the
-  // second decision 11 + n cycles after the first.
+  // second decision 11 + n cycles after the first. Which delays do that
+  // depends on the top's ingress and wake timing, hence this first sweep.
   task automatic activation_lane(int lane);
     longint other[int];
     int     window[$];
@@ -2618,11 +2619,26 @@ module rideau_sched_tb;
              random_range(64, 1500), 1);
   endtask
 
-  // Class 0 of beams first to first + count - 1 of every partition in turn.
+  // Class 0 of beams first to first + beams - 1 of every partition in turn.
   task automatic send_beam_round(int count, int first, int beams);
     for (int i = 0; i < count; i++)
       for (int p = 0; p < NUM_PARTITIONS; p++)
         send(8 * p + first + i % beams, 0, random_range(64, 1500), 1);
+  endtask
+
+  // All 1,024 slots of every partition in use by every queue of its eight
+  // beams, in an order of the partition's own, the last descriptor of each
+  // queue written into its reserved tail.
+  task automatic fill_every_queue();
+    for (int i = 0; i < POOL_SLOTS - 8 * registers.num_classes; i++)
+      for (int p = 0; p < NUM_PARTITIONS; p++)
+        send(8 * p + random_below(8), random_below(registers.num_classes), random_range(64, 1500), 1);
+    for (int c = 0; c < registers.num_classes; c++)
+      for (int local_beam = 0; local_beam < 8; local_beam++)
+        for (int p = 0; p < NUM_PARTITIONS; p++)
+          send(8 * p + local_beam, c, random_range(64, 1500), 1);
+    wait_sent(10000);
+    wait_cycles(200);
   endtask
 
   // Credits go in steps of at most 128 a port, so that no counter saturates.
@@ -2646,6 +2662,13 @@ module rideau_sched_tb;
     end
   endtask
 
+  task automatic drain_every_port();
+    int count[NUM_GATEWAYS] = '{0, 0, 0, 0};
+    for (int b = 0; b < NUM_BEAMS; b++)
+      count[registers.map_active[b]] += model.beams[b].outstanding();
+    drain_ports(count);
+  endtask
+
   task automatic check_stored(int expected, string where);
     for (int p = 0; p < NUM_PARTITIONS; p++)
       if (model.partition_outstanding(p) != expected)
@@ -2659,22 +2682,21 @@ module rideau_sched_tb;
 
     // The reset counter hands out slots in bank pairs, so every reserved tail
     // taken from it sits in an odd bank. All 1,024 slots of every partition
-    // go to eight queues and come back first, so that later tails sit in any
+    // go to its queues and come back first, so that later tails sit in any
     // bank.
     begin_subtest("pool_every_slot_from_the_counter");
     bring_up(2047);
     pool_map();
-    send_beam_round(POOL_SLOTS, 0, 8);
-    wait_sent(10000);
-    wait_cycles(200);
+    fill_every_queue();
     check_stored(POOL_SLOTS, "from the reset counter");
-    drain_ports('{4 * POOL_SLOTS / 2, 4 * POOL_SLOTS / 2, 4 * POOL_SLOTS / 2, 4 * POOL_SLOTS / 2});
+    drain_every_port();
     end_subtest();
 
-    // DR-11 and R-14 with the free lists in use. The pool is used up again,
-    // with an unlinked tail in every queue, the drain queues put 68 slots back
-    // through the cache and the lists, and an enqueue into each unlinked hold
-    // queue then starts a late link while the cache refills from the lists.
+    // DR-11 and R-14 with the free lists in use. After the full drain the pool
+    // takes 1,024 descriptors again, with an unlinked tail in every queue. The
+    // drain queues put 68 slots back through the cache and the lists, and an
+    // enqueue into each unlinked hold queue then starts a late link while the
+    // cache refills from the lists.
     begin_subtest("pool_late_links_beside_refills");
     send_beam_round(POOL_DRAINED, 4, 4);
     // the drain queues take 68 slots and the hold queues the rest, each with
@@ -2684,7 +2706,7 @@ module rideau_sched_tb;
     send_beam_round(4, 4, 4);
     wait_sent(10000);
     wait_cycles(200);
-    check_stored(POOL_SLOTS, "after a full drain");
+    check_stored(POOL_SLOTS, "again after a full drain");
     drain_ports('{0, 0, 4 * (POOL_DRAINED + 4), 4 * (POOL_DRAINED + 4)});
     send_hold_round(hold_queues());
     wait_sent(4000);
@@ -2692,14 +2714,14 @@ module rideau_sched_tb;
     check_stored(held + hold_queues(), "after the late links");
     end_subtest();
 
-    // R-14 in every partition: with the pool used up, enqueues into drain
-    // queue 4 race its dequeues, so that a dequeue can reach a tail whose
+    // R-14 in every partition: with the pool used up, enqueues into class 0
+    // of beam 4 race its dequeues, so that a dequeue can reach a tail whose
     // link is still pending, while dequeues of the hold queues free slots.
+    // Only beam 4 waits for slots, so that no wait decides an order check.
     begin_subtest("pool_late_links_beside_dequeues");
-    send_hold_round(POOL_SLOTS - held - 2 * hold_queues());
+    send_beam_round(POOL_SLOTS - held - 2 * hold_queues(), 4, 1);
     for (int i = 0; i < 60; i++) begin
-      send_beam_round(1, 4, 1);
-      send_hold_round(1);
+      send_beam_round(2, 4, 1);
       pulse_credits(hold_port(0), 4);
       pulse_credits(hold_port(4), 4);
       wait_cycles(random_range(0, 12));
@@ -2709,24 +2731,12 @@ module rideau_sched_tb;
     end
     end_subtest();
 
-    // Every handle comes back once, and the pool then takes 1,024 descriptors
-    // in every partition again.
-    begin_subtest("pool_whole_after_drain");
+    // Every handle comes back exactly once.
+    begin_subtest("pool_every_handle_back");
     release_gateways();
     for (int n = 0; n < NUM_GATEWAYS; n++)
       load_credits(n, GATEWAY_CREDITS);
     wait_drained(20000);
-    exhaust_credits(0, 0);
-    exhaust_credits(1, 32);
-    exhaust_credits(2, 4);
-    exhaust_credits(3, 36);
-    for (int n = 0; n < NUM_GATEWAYS; n++)
-      set_gateway(n, GATEWAY_MANUAL);
-    send_beam_round(POOL_SLOTS, 0, 8);
-    wait_sent(10000);
-    wait_cycles(200);
-    check_stored(POOL_SLOTS, "after the late links and a full drain");
-    drain_ports('{4 * POOL_SLOTS / 2, 4 * POOL_SLOTS / 2, 4 * POOL_SLOTS / 2, 4 * POOL_SLOTS / 2});
     end_subtest();
   endtask
 

@@ -17,7 +17,8 @@ routed with no router violation; the top has been taken through its clock
 tree and global route. No level has had a whole sign-off run. Each figure
 below names the run that made it. The layout runs are recorded in `runs/`,
 where `runs.csv` gives the commit of each run's RTL; the bench figures are
-from commit 94b17fd.
+from commit 94b17fd, and the mutant figures from the commit that adds the
+`selection` and `pool` runs' last pool cases.
 
 ## Targets and results
 
@@ -42,7 +43,9 @@ from commit 94b17fd.
 
 ## What is closed and what is open
 
-Closed, as far as it was run: the specification and the interface note
+Closed, as far as it was run: the mutant checks of both levels (partition
+26 of 30 over all modules and 18 of 20 in control logic, top 27 of 30 and 19
+of 20), the specification and the interface note
 (`doc/`), both protocol models (`make model`), the RTL of both levels, the
 top-level testbench with its reference model (nine runs, every review case
 that a bench can show), the constraints of both levels in both modes
@@ -51,9 +54,6 @@ partition's clock tree, hold repair and routing with no router violation.
 
 Open, listed in `signoff/pending` where sign-off judges it:
 
-- the partition's mutant bar: 25 of 30 caught over its modules, against 26
-  (control logic 18 of 20 passes); the top's passes with 27 of 30 and 19 of
-  20 (CI run on commit 94b17fd);
 - coverage, gate-level simulation, equivalence of the routed netlist,
   crossings, DRC, LVS, IR drop, power and a whole sign-off run of either
   level, none of which has run yet;
