@@ -17,8 +17,7 @@ routed with no router violation; the top has been taken through its clock
 tree and global route. No level has had a whole sign-off run. Each figure
 below names the run that made it. The layout runs are recorded in `runs/`,
 where `runs.csv` gives the commit of each run's RTL; the bench figures are
-from commit 94b17fd, and the mutant figures from the commit that adds the
-`selection` and `pool` runs' last pool cases.
+from commit 94b17fd, and the mutant figures from commit ffab0c4.
 
 ## Targets and results
 
