@@ -23,7 +23,7 @@ endef
 # Each stage saves its database, and make restarts from the first stage whose stamp changed.
 define level_stages
 $$($(2)_STAMPS)/synthesis: FORCE
-	$$(call stage_stamp,DESIGN|LIBRARIES|SYNTHESIS,$$($(2)_RTL) $$($(2)_SYNTHESIS_INPUTS) tools/synth.tcl tools/flow.mk,$$($(2)_CONFIG))
+	$$(call stage_stamp,DESIGN|LIBRARIES|SYNTHESIS,$$($(2)_RTL) $$($(2)_SYNTHESIS_INPUTS) $$($(2)_TOOL_FILES),$$($(2)_CONFIG))
 $$($(2)_STAMPS)/floorplan: FORCE
 	$$(call stage_stamp,FLOORPLAN,flow/$(1)/pins.tcl flow/scan_swap.tcl,$$($(2)_CONFIG))
 $$($(2)_STAMPS)/macros: FORCE
@@ -37,9 +37,11 @@ $$($(2)_STAMPS)/placement: FORCE
 $$($(2)_STAMPS)/clock_tree: FORCE
 	$$(call stage_stamp,CLOCK TREE,$$(or $$(wildcard flow/$(1)/clock_tree_*.tcl),flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl),$$($(2)_CONFIG))
 $$($(2)_STAMPS)/global_route: FORCE
-	$$(call stage_stamp,GLOBAL ROUTE,$$(wildcard flow/$(1)/global_route_prepare.tcl) flow/global_route_finish.tcl,$$($(2)_CONFIG))
+	$$(call stage_stamp,GLOBAL ROUTE,$$(wildcard flow/$(1)/global_route_prepare.tcl) $$($(2)_ROUTE_TOOL_FILES) flow/global_route_finish.tcl,$$($(2)_CONFIG))
 $$($(2)_STAMPS)/detailed_route: FORCE
 	$$(call stage_stamp,DETAILED ROUTE,,$$($(2)_CONFIG))
+$$($(2)_STAMPS)/finish: FORCE
+	$$(call stage_stamp,FINISH,,$$($(2)_CONFIG))
 
 $$($(2)_RESULTS)/1_2_yosys.v: $$($(2)_STAMPS)/synthesis
 	@mkdir -p $$($(2)_LOGS)
@@ -65,6 +67,10 @@ $$($(2)_RESULTS)/5_1_grt.odb: $$($(2)_RESULTS)/4_cts.odb $$($(2)_STAMPS)/global_
 	$$($(2)_ORFS) do-5_1_grt
 $$($(2)_RESULTS)/5_2_route.odb: $$($(2)_RESULTS)/5_1_grt.odb $$($(2)_STAMPS)/detailed_route
 	$$($(2)_ORFS) do-5_2_route
+$$($(2)_RESULTS)/6_final.odb: $$($(2)_RESULTS)/5_2_route.odb $$($(2)_STAMPS)/finish
+	$$($(2)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$$($(2)_RESULTS)/6_final.gds: $$($(2)_RESULTS)/6_final.odb
+	$$($(2)_ORFS) do-gds
 
 # Sign-off and the pictures read a DEF, which the place-and-route tool writes from its database.
 $$($(2)_RESULTS)/%.odb.def: $$($(2)_RESULTS)/%.odb
@@ -81,23 +87,25 @@ ifndef PART_RTL
 PART_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/sched_part.json"))["files"]))')
 endif
 PART_SYNTHESIS_INPUTS := constraints/sched_part_func.sdc constraints/sched_part_common.sdc
+PART_TOOL_FILES := tools/synth.tcl tools/flow.mk
 PART_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath $(PART_CONFIG)) VERILOG_FILES="$(PART_RTL)"
 PART_RESULTS := $(BUILD)/flow/results/asap7/sched_part/base
 PART_LOGS := $(BUILD)/flow/logs/asap7/sched_part/base
 PART_STAMPS := $(BUILD)/flow/stamps/sched_part
 PART_CHECK_ODB ?= $(PART_RESULTS)/3_place.odb
 
-.PHONY: synth-part place-part cts-part grt-part route-part floorplan-check part-views
+.PHONY: synth-part place-part cts-part grt-part route-part final-part floorplan-check part-views
 synth-part: $(PART_RESULTS)/1_synth.odb
 place-part: $(PART_RESULTS)/3_place.odb $(PART_RESULTS)/3_place.odb.def
 cts-part: $(PART_RESULTS)/4_cts.odb
 grt-part: $(PART_RESULTS)/5_1_grt.odb
 route-part: $(PART_RESULTS)/5_2_route.odb $(PART_RESULTS)/5_2_route.odb.def
+final-part: $(PART_RESULTS)/6_final.gds
 $(eval $(call level_stages,sched_part,PART))
 
 # Abstract and timing views for the top, one corner a session. They come from the routed partition, so that
 # their clock tree delays give the insertion delay that the top's tree is balanced to.
-PART_VIEW_STAGE ?= 5_2_route
+PART_VIEW_STAGE ?= 6_final
 PART_VIEWS := $(BUILD)/flow/views/sched_part
 part-views: $(PART_VIEWS)/sched_part.lef
 $(PART_VIEWS)/sched_part.lef: $(PART_RESULTS)/$(PART_VIEW_STAGE).odb flow/sched_part/views.tcl
@@ -130,22 +138,53 @@ TOP_CONFIG := flow/rideau_sched/config.mk
 TOP_RTL ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
 TOP_SYNTHESIS_INPUTS := constraints/rideau_sched_func.sdc constraints/rideau_sched_common.sdc \
   $(PART_VIEWS)/sched_part.lef $(PART_VIEWS)/sched_part_slow.lib $(PART_VIEWS)/sched_part_fast.lib
+TOP_TOOL_FILES := tools/synth.tcl tools/flow.mk
+TOP_ROUTE_TOOL_FILES := tools/top_router.tcl
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) VERILOG_FILES="$(TOP_RTL)"
 TOP_RESULTS := $(BUILD)/flow/results/asap7/rideau_sched/base
 TOP_LOGS := $(BUILD)/flow/logs/asap7/rideau_sched/base
 TOP_STAMPS := $(BUILD)/flow/stamps/rideau_sched
 
-.PHONY: synth-top place-top cts-top grt-top timing-top
+.PHONY: synth-top place-top cts-top grt-top route-top final-top timing-top
 synth-top: $(TOP_RESULTS)/1_synth.odb
 place-top: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb.def
 cts-top: $(TOP_RESULTS)/4_cts.odb
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/5_2_route.odb
+final-top: $(TOP_RESULTS)/6_final.gds
 TOP_TIMING_STAGE ?= 3_place
 timing-top: $(TOP_RESULTS)/$(TOP_TIMING_STAGE).odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=timing_$(TOP_TIMING_STAGE) \
 	  REPORT_ODB=$(abspath $<) REPORT_PATHS=20 $(call timing_options,$(TOP_TIMING_STAGE))
 $(TOP_STAMPS)/synthesis: $(PART_VIEWS)/sched_part.lef
 $(eval $(call level_stages,rideau_sched,TOP))
+
+# The bump map of the IR-drop run comes from the top's M9 straps, and is committed with its generator.
+.PHONY: bumps
+bumps: $(TOP_RESULTS)/2_floorplan.odb.def flow/rideau_sched/bumps.py
+	python3 flow/rideau_sched/bumps.py $< signoff/rideau_sched.bumps.toml
+
+# ==============================================================================
+# HAND-OFF VIEWS
+# ==============================================================================
+# Partition abstract, Liberty and GDS, the top's GDS, both levels' routed netlists and parasitics, and the
+# constraints by level and mode, gathered in one folder for chip integration.
+HANDOFF := $(BUILD)/handoff
+.DEFAULT_GOAL := handoff
+.PHONY: handoff
+handoff: $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/sched_part.lef $(TOP_RESULTS)/6_final.gds
+	@mkdir -p $(HANDOFF)/sched_part $(HANDOFF)/rideau_sched
+	cp $(PART_RESULTS)/6_final.gds $(HANDOFF)/sched_part/sched_part.gds
+	cp $(PART_VIEWS)/sched_part.lef $(PART_VIEWS)/sched_part_*.lib $(HANDOFF)/sched_part/
+	cp $(PART_RESULTS)/6_final.v $(HANDOFF)/sched_part/sched_part.v
+	cp $(PART_RESULTS)/6_final.spef $(HANDOFF)/sched_part/sched_part.spef
+	cp constraints/sched_part_*.sdc $(HANDOFF)/sched_part/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/rideau_sched/rideau_sched.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/rideau_sched/rideau_sched.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/rideau_sched/rideau_sched.spef
+	cp constraints/rideau_sched_*.sdc $(HANDOFF)/rideau_sched/
+	cat $(TOP_RESULTS)/6_final.v $(PART_RESULTS)/6_final.v > $(HANDOFF)/rideau_sched_flat.v
+	@ls -l $(HANDOFF) $(HANDOFF)/*
 
 # ==============================================================================
 # CI FLOW

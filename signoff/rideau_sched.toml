@@ -1,9 +1,10 @@
-include = "signoff/rideau_sched.limits.toml"
+include = ["signoff/rideau_sched.limits.toml", "signoff/rideau_sched.coverage.toml", "signoff/rideau_sched.bumps.toml"]
 design = "designs/rideau_sched.json"
 
 [files]
 synth = "build/flow/results/asap7/rideau_sched/base/1_2_yosys.v"
-def = "build/flow/results/asap7/rideau_sched/base/3_place.odb.def"   # until the routed one exists
+def = "build/flow/results/asap7/rideau_sched/base/6_final.odb.def"   # the router writes it from 6_final.odb (read_db, write_def)
+gds = "build/flow/results/asap7/rideau_sched/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,6 +26,7 @@ model = ["models/fakeregfile_64x64.v"]   # the kit's model has other pins
 [[macro]]
 name = "sched_part"
 lef = "build/flow/views/sched_part/sched_part.lef"
+gds = "build/flow/results/asap7/sched_part/base/6_final.gds"
 lib = { slow = "build/flow/views/sched_part/sched_part_slow.lib", typical = "build/flow/views/sched_part/sched_part_typical.lib", fast = "build/flow/views/sched_part/sched_part_fast.lib" }
 
 # The clocks' entry comes first, since the first entry that matches binds each key.

@@ -1,9 +1,10 @@
-include = "signoff/sched_part.limits.toml"
+include = ["signoff/sched_part.limits.toml", "signoff/sched_part.coverage.toml"]
 design = "designs/sched_part.json"
 
 [files]
 synth = "build/flow/results/asap7/sched_part/base/1_2_yosys.v"
-def = "build/flow/results/asap7/sched_part/base/3_place.odb.def"   # laypnr writes it from 3_place.odb (read_db, write_def)
+def = "build/flow/results/asap7/sched_part/base/6_final.odb.def"   # the router writes it from 6_final.odb (read_db, write_def)
+gds = "build/flow/results/asap7/sched_part/base/6_final.gds"
 
 [[mode]]
 name = "func"

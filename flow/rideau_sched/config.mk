@@ -13,6 +13,7 @@ export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/sched_part.lef
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/sched_part_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/sched_part_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/sched_part_fast.lib
+export ADDITIONAL_GDS = $(WORK_HOME)/results/asap7/sched_part/base/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # The platform sets DONT_USE_CELLS after this file, so it is overridden here, with DFFHQx4, which has no scan twin.
@@ -84,6 +85,8 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE
+# The router's own repair settings for the top stand in their hook, ahead of global routing.
+export PRE_GLOBAL_ROUTE_TCL = tools/top_router.tcl
 # The stock repair after global routing bars the delay cells for hold as well, so the flow's own repair runs instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/global_route_finish.tcl
