@@ -41,7 +41,7 @@ $$($(2)_STAMPS)/global_route: FORCE
 $$($(2)_STAMPS)/detailed_route: FORCE
 	$$(call stage_stamp,DETAILED ROUTE,,$$($(2)_CONFIG))
 $$($(2)_STAMPS)/finish: FORCE
-	$$(call stage_stamp,FINISH,,$$($(2)_CONFIG))
+	$$(call stage_stamp,FINISH,$$(wildcard flow/$(1)/final_report_prepare.tcl),$$($(2)_CONFIG))
 
 $$($(2)_RESULTS)/1_2_yosys.v: $$($(2)_STAMPS)/synthesis
 	@mkdir -p $$($(2)_LOGS)
@@ -238,3 +238,6 @@ doc/images/rideau_sched.png: $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb.def flow/pi
 
 # The landing checks read the results folders of both levels, so they come last.
 include mk/ci.mk
+
+# Sign-off of both levels and the project's own checks, outside CI
+include mk/signoff.mk

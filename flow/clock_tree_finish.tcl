@@ -39,8 +39,12 @@ while {[llength $pending]} {
 }
 if {![llength $leaves]} { error "clock tree: no leaf net found below [lindex $::sram_clock_pins 0 2]" }
 
-# SRAMS ON THE NEAREST LEAVES
-# Each SRAM clock pin joins the leaf net whose driver is nearest, so it shares the latency of the flops around it.
+# SRAMS BESIDE THE NEAREST LEAVES
+# Each SRAM clock pin gets a buffer of its own, fed from the same net as the leaf buffer nearest to it, so it
+# has the latency of the flops around it. Hung on the leaf net itself, an SRAM's 25 fF took that leaf's slew
+# to 84 ps at the typical corner, against a limit of 60.
+set sram_clock_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+if {$sram_clock_buffer eq "NULL"} { error "clock tree: no cell $::env(SRAM_CLOCK_BUFFER)" }
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name -
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -51,10 +55,25 @@ foreach entry $::sram_clock_pins {
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
   }
-  $iterm connect [lindex $best 1]
-  puts [format "clock tree: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name \
-    [[lindex $best 1] getName] [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+  set leaf_buffer [[driver [lindex $best 1]] getInst]
+  set feed ""
+  foreach pin [$leaf_buffer getITerms] { if {[$pin isInputSignal]} { set feed [$pin getNet] } }
+  if {$feed eq "" || $feed eq "NULL"} { error "clock tree: leaf buffer [$leaf_buffer getName] has no input net" }
+
+  set name [string map {\\ {} [ _ ] {} . _} $inst_name]_${pin_name}
+  set buffer [odb::dbInst_create $block $sram_clock_buffer ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s/%s on its own buffer, fed beside %s, %.1f um from it" $inst_name $pin_name \
+    [$leaf_buffer getName] [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
 }
+global_connect
+detailed_placement
 
 # PORT BUDGETS AGAINST THE TREE
 # The constraints are read again with the tree built, so that port delays count from the registers' mean latency.

@@ -192,15 +192,14 @@ proc chain_head {name} {
 }
 
 proc drive_port {name net} {
-  set port [[ord::get_db_block] findBTerm $name]
+  set block [ord::get_db_block]
   set target [port_net $name]
   set source [driver $target]
-  if {$source ne "" && [regexp {^BUFx} [[[$source getInst] getMaster] getName]]} {
+  set buffered [expr {$source ne "" && [regexp {^BUFx} [[[$source getInst] getMaster] getName]]}]
+  if {$buffered} {
     set input [[$source getInst] findITerm A]
     set target [$input getNet]
     set source [driver $target]
-  } else {
-    set input $port
   }
   if {$source ne ""} {
     if {![string match TIE* [[[$source getInst] getMaster] getName]]} {
@@ -208,9 +207,26 @@ proc drive_port {name net} {
     }
     odb::dbInst_destroy [$source getInst]
   }
-  $input disconnect
-  if {![llength [$target getITerms]] && ![llength [$target getBTerms]]} { odb::dbNet_destroy $target }
-  $input connect $net
+  if {$buffered} {
+    $input disconnect
+    if {![llength [$target getITerms]] && ![llength [$target getBTerms]]} { odb::dbNet_destroy $target }
+    $input connect $net
+    return
+  }
+
+  # A tied output got no port buffer in placement. One is put at its pin, so that the port never meets the
+  # last flop of the chain directly, and detailed placement makes its place legal.
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  if {$master eq "NULL"} { error "scan: no cell $::env(SCAN_PORT_BUFFER)" }
+  set buffer [odb::dbInst_create $block $master [string map {[ _ ] {}} $name]_port_buffer]
+  set core [$block getCoreArea]
+  lassign [centre_of_box [[$block findBTerm $name] getBBox]] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $target
+  [$buffer findITerm A] connect $net
 }
 
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
@@ -228,4 +244,5 @@ foreach chain $chains {
   incr index
 }
 close $report
+global_connect
 puts "scan: [llength $chains] chains of [join [lmap chain $chains { llength $chain }] {, }] flops"

@@ -70,6 +70,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export SCAN_FIRST_CHAIN = 8
 export SCAN_CHAINS = 8
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # CLOCK TREE
 # One tree a clock from the slow corner's LVT buffers. The partitions are sinks, and the tree is balanced to the
@@ -90,3 +91,6 @@ export PRE_GLOBAL_ROUTE_TCL = tools/top_router.tcl
 # The stock repair after global routing bars the delay cells for hold as well, so the flow's own repair runs instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/global_route_finish.tcl
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = flow/rideau_sched/final_report_prepare.tcl

@@ -57,6 +57,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export SCAN_CHAINS = 8
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # CLOCK TREE
 # One tree from the slow corner's LVT buffers below the root clock gate, which is not copied. The SRAM clock pins
@@ -64,12 +65,14 @@ export SCAN_CHAINS = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -no_gate_clones -max_skew 30 -max_slew 60 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export PRE_CTS_TCL = flow/clock_tree_prepare.tcl
+export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export POST_CTS_TCL = flow/clock_tree_finish.tcl
 export CLOCK_TREE_SDC = constraints/sched_part_func.sdc
 export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
                     HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# Hold inside the partition reads a few picoseconds worse in flat timing than alone, so repair keeps 15 ps in hand.
+export HOLD_SLACK_MARGIN = 15
 
 # GLOBAL ROUTE
 # The stock repair after global routing bars the delay cells for hold as well, so the flow's own repair runs instead.

@@ -6,10 +6,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STANDARD CELL GRID
 # Rails on M1 and M2, straps on M5 and M6. The M6 straps are the supply pins that the top's M7 lands on.
+# The thin rails carry most of the drop, so the M5 straps stand 2.7 um apart: at 5.4 um the clock buffers'
+# rails dropped 2.9 mV, against the partition's share of 2.1 mV.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -17,6 +19,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRID
 # The SRAM supply pins are horizontal M4 bars over the whole macro. Denser M5 straps cross them and reach the M6 straps above.
+# The register file is only 8.36 um wide, so the straps stand 1.08 um apart to give it enough vias: at 2.16 um
+# it dropped 3.3 mV.
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -25,6 +29,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

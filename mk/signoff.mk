@@ -1,0 +1,33 @@
+# ==============================================================================
+# SIGN-OFF
+# ==============================================================================
+# make signoff builds both levels to GDS from the committed files, runs the sign-off command on the partition
+# and then on the top (whose check of levels reads the partition's run), and then the project's own checks.
+# It goes on after a failure and ends with the count of steps; any failed step fails the target.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_STEPS := build part top $(OWN_CHECKS)
+
+.PHONY: signoff $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)/steps
+	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory signoff-step-$$step > $(SIGNOFF_OUT)/steps/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "$$step: pass"; \
+	  else failed=$$((failed + 1)); echo "$$step: FAIL"; fi; \
+	  grep -E '^SIGNOFF |^(PASS|FAIL)\b|: (PASS|FAIL)' $(SIGNOFF_OUT)/steps/$$step.log | tail -20; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+signoff-step-build:
+	$(MAKE) --no-print-directory handoff
+
+# Only SIGNOFF PASS passes a level: OPEN, with its misses on the pending list, counts as a failed step here.
+signoff-step-part:
+	signoff run signoff/sched_part.toml --out $(SIGNOFF_OUT)/sched_part | tee $(SIGNOFF_OUT)/sched_part.txt
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/sched_part.txt
+
+signoff-step-top:
+	signoff run signoff/rideau_sched.toml --out $(SIGNOFF_OUT)/rideau_sched | tee $(SIGNOFF_OUT)/rideau_sched.txt
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/rideau_sched.txt
