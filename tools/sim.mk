@@ -4,7 +4,7 @@
 # SIM_MACRO_MODELS names the simulation models of the SRAM and register-file macros and of the clock-gate
 # cell, with their LEF pins; the kit's fakeram Verilog ORs writes and cannot stand in for them.
 POPPY_EXE ?= /usr/local/bin/poppy
-SIM_TESTS ?= workload queues shaping commit power fade registers resets partitions
+SIM_TESTS ?= workload queues shaping commit power fade registers resets partitions selection pool
 SIM_SEED ?= 1
 SIM_MACRO_MODELS ?=
 SIM_BUILD := $(BUILD)/sim
