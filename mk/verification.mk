@@ -4,7 +4,7 @@
 # The testbench runs in Verilator once per test, as sign-off runs it, and in the simulator in four states
 # and from a random start (tools/sim.mk). The protocol models run outside CI.
 BENCH_BUILD := $(BUILD)/bench
-BENCH_TESTS := workload queues shaping commit power fade registers partitions
+BENCH_TESTS := workload queues shaping commit power fade registers partitions selection pool
 BENCH_FILES := model/sched_model_pkg.sv tb/rideau_sched_tb.sv $(sort $(wildcard rtl/*.v)) $(sort $(wildcard models/*.v))
 SIM_MACRO_MODELS := $(sort $(wildcard models/*.v))
 

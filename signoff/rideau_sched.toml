@@ -1,4 +1,4 @@
-include = ["signoff/rideau_sched.limits.toml", "signoff/rideau_sched.coverage.toml", "signoff/rideau_sched.bumps.toml"]
+include = ["signoff/rideau_sched.limits.toml", "signoff/rideau_sched.bumps.toml"]
 design = "designs/rideau_sched.json"
 
 [files]

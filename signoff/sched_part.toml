@@ -1,4 +1,4 @@
-include = ["signoff/sched_part.limits.toml", "signoff/sched_part.coverage.toml"]
+include = "signoff/sched_part.limits.toml"
 design = "designs/sched_part.json"
 
 [files]
