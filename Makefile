@@ -239,5 +239,6 @@ doc/images/rideau_sched.png: $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb.def flow/pi
 # The landing checks read the results folders of both levels, so they come last.
 include mk/ci.mk
 
-# Sign-off of both levels and the project's own checks, outside CI
+# The project's own checks of the layouts and of the design, then sign-off of both levels with them, outside CI
+include mk/physical_checks.mk
 include mk/signoff.mk

@@ -1,6 +1,8 @@
-# Every port has a flop at the pin on both sides, so the launching side keeps 35% of the period and the capturing side the rest.
-set input_arrival_share 0.35
-set output_leave_share 0.35
+# Every port has a flop at the pin on both sides. The shares were set once more from flat timing: the top's side
+# of an input took up to 64% of the period (its grant flops for the north pairs sit toward the allocator), and
+# of an output up to 66%, while the partition's side took under 200 ps either way.
+set input_arrival_share 0.65
+set output_leave_share 0.30
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

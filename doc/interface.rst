@@ -272,7 +272,9 @@ APB
 The APB slave takes one access at a time with wait states. ``pready`` rises
 once the core has done the access, between 4 and 12 ``pclk`` cycles after the
 access phase begins. Reads and writes complete in the order issued. Unused
-addresses read 0 and ignore writes, without error. A write to a read-only
+addresses read 0 and ignore writes, without error. Registers are 32-bit
+words, so ``paddr[1:0]`` is not decoded, and no writable field lies above bit
+15, so ``pwdata[31:16]`` is ignored. A write to a read-only
 register has no effect and no error. The register block lives in the core
 clock domain, so every access sees the core state as it was in one core
 cycle.

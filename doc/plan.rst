@@ -1077,18 +1077,22 @@ and ``awake`` port flops, the wake controller and the tick flop are on the
 ungated clock. The gate is held open during reset and by ``scan_en``. The
 clock tree below the gate is built to the slow corner, with the SRAM clock
 pins on the register tree, so that the banks are clocked with the flops that
-drive them. The top's tree is balanced to the partitions' insertion delay
-read from their views.
+drive them. Each SRAM clock pin (25 fF) gets a buffer of its own, fed from
+the same net as the nearest leaf buffer, since two of them on one leaf net
+took its slew to 84 ps at the typical corner, over the kit's 60 ps. The
+top's tree is balanced to the partitions' insertion delay read from their
+views.
 
 Scan
 ----
 
-The partition has 8 chains of 686 to 687 flops, swapped to scan flops after
+The partition has 8 chains of 646 or 647 flops, swapped to scan flops after
 the floorplan and stitched by location after the first global placement.
 The kit's scan flop has only an inverted output, so each link inverts.
-``scan_en`` has its own buffer tree. In the top, chain ``c`` (0 to 7) runs
+``scan_en`` has its own buffer tree. Every scan output leaves through a
+buffer at its pin, so no port meets the last flop of a chain directly. In the top, chain ``c`` (0 to 7) runs
 through chain ``c`` of partitions 0 to 7 in order, chains 8 to 14 hold the
-top's ``clk`` flops (1,571 each) and chain 15 its 64 ``pclk`` flops, so that
+top's ``clk`` flops (1,435 or 1,436 each) and chain 15 its 64 ``pclk`` flops, so that
 no chain crosses between clocks. The reset synchronizers are not in any
 chain.
 
@@ -1096,10 +1100,17 @@ Power grid
 ----------
 
 The partition has rails on M1 and M2 and straps on M5 and M6, with its
-supply pins on M6. The M5 straps cross the SRAMs' M4 supply pins. The top
+supply pins on M6. The M5 straps stand 2.7 um apart, since most of the drop
+is in the thin rails between them. Over the SRAMs, M5 straps 1.08 um apart
+cross their M4 supply pins, 0.216 um wide instead of 0.12 over the register file, which is
+only 8.36 um wide and draws its current over few columns of vias. The top
 has a mesh on M8 and M9 with vias through M7 to the partitions' M6 and to
 its own M5 and M6 grid, and is fed at bump pads on the M9 straps, with a bump
-column over each strip of banks along the east and west edges. The 3% drop
+column over each strip of banks along the east and west edges. Each rail has
+a 16 um bump on every second M9 strap of its net, 43.2 um apart across the
+die and along the strap, with the two rails staggered by half that (90 bumps
+a rail). The IR-drop run feeds each bump at points 2 um apart on the strap
+under it. The 3% drop
 limit per rail is shared as 0.3% in the partition and 2.7% in the top, since
 the drops of the two levels add.
 
@@ -1110,9 +1121,10 @@ Partition ports
 ~~~~~~~~~~~~~~~
 
 Every partition port has a flop at the pin inside the partition, and the top drives or
-samples it from a flop of its own in the pair's last spine stage, next to the partition. One
-budget holds for all ports and all eight copies. It is set in the partition constraints as
-two shares of the period, counted from the mean clock arrival at the partition's registers:
+samples it from a flop of its own in the pair's port stage. One budget holds for all ports
+and all eight copies. It is set in the partition constraints as two shares of the period,
+counted from the mean clock arrival at the partition's registers. These are the budgets
+after the rebudget from flat timing (see Before and after below):
 
 .. list-table::
    :header-rows: 1
@@ -1122,21 +1134,24 @@ two shares of the period, counted from the mean clock arrival at the partition's
      - func (1.111 ns)
      - shift (10 ns)
    * - input, max
-     - data arrives at 35% of the period
-     - 389 ps
-     - 3.5 ns
+     - data arrives at 65% of the period
+     - 722 ps
+     - 6.5 ns
    * - input, min
      - 0
      - 0
      - 0
    * - output, max
-     - data must leave by 35% of the period (output delay 65%)
-     - 722 ps
-     - 6.5 ns
+     - data must leave by 30% of the period (output delay 70%)
+     - 778 ps
+     - 7.0 ns
    * - output, min
      - 0
      - 0
      - 0
+
+The first budget, which the derivation below gives, was 35% for an input's arrival and 65%
+for an output delay.
 
 So on every crossing the launching side keeps 35% of the period and the capturing side
 the rest, less the 30 ps setup uncertainty. We give the capturing side more because that is
@@ -1238,25 +1253,37 @@ while the request is up, so one period leaves a cycle of margin.
 Before and after
 ~~~~~~~~~~~~~~~~
 
+The partition was hardened once on the first budgets, the top was routed around it, and
+the two levels were timed flat with extracted parasitics (setup at SS, hold at FF, all eight
+copies under the top's constraints, run ``flat-1``). The partition's own side of every
+crossing took under 200 ps at SS: 193 ps from an input pin to its flop, and 185 ps from
+the clock to an output pin. The top's side took far more on some copies. Its grant flops for
+the two north pairs are placed toward the egress allocator, so the path from such a flop to
+``grant_gw`` of partition 0 took 715 ps, or 64% of the period, against the 35% that the
+first budget gave the top. On outputs the top took up to 730 ps (66%), against 65%.
+
+We moved the shares to what the top uses, with a margin, and hardened the partition again
+on them. The partition keeps well over 100 ps on both sides.
+
 .. list-table::
    :header-rows: 1
 
    * - Budget
-     - Before hardening
-     - Flat slack that moved it
-     - After rebudget
+     - Before
+     - Flat slack that moved it (SS, worst copy)
+     - After
    * - partition input max
      - 35% (389 ps)
-     - (flat timing to come)
-     -
+     - +172.5 ps, ``slice[0]`` ``grant_gw[1]``; top side 715 ps
+     - 65% (722 ps)
    * - partition output max
      - 65% (722 ps)
-     -
-     -
+     - +166.5 ps, ``slice[2]`` ``deq_valid``; top side 730 ps
+     - 70% (778 ps)
    * - partition input and output min
      - 0
-     -
-     -
+     - +41.9 ps hold at FF, ``slice[1]`` ``hold_beam[7]``
+     - 0
 
 Protocol models
 ---------------

@@ -28,7 +28,7 @@ set macros {}
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match FILLER* [$master getName]]} continue
+  if {[$master getType] eq "CORE_SPACER"} continue
   set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
   if {[$master isBlock]} { lappend macros $inst }
 }
@@ -215,6 +215,19 @@ proc through_repeaters {net {inverted 0}} {
   return $loads
 }
 
+# Whether a net reaches the named port, directly or behind buffers (repair can put more than one before it).
+proc reaches_port {net name} {
+  foreach bterm [$net getBTerms] { if {[$bterm getName] eq $name} { return 1 } }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUFx} [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && [reaches_port $out $name]} { return 1 }
+    }
+  }
+  return 0
+}
+
 set scan_flops {}
 set plain_flops 0
 foreach inst [$block getInsts] {
@@ -245,15 +258,7 @@ for {set chain $first_chain} {$chain < $first_chain + $chain_count} {incr chain}
         set next [[$flop findITerm QN] getNet]
       }
     }
-    if {$next eq "NULL"} {
-      foreach bterm [$net getBTerms] { if {[$bterm getName] eq "scan_out\[$chain\]"} { set ended 1 } }
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^BUFx} [[$inst getMaster] getName]]} {
-          foreach bterm [[[$inst findITerm Y] getNet] getBTerms] { if {[$bterm getName] eq "scan_out\[$chain\]"} { set ended 1 } }
-        }
-      }
-    }
+    if {$next eq "NULL"} { set ended [reaches_port $net scan_out\[$chain\]] }
     set net $next
   }
   lappend lengths $length
@@ -280,6 +285,7 @@ check scan_enable [expr {$se_pins >= [llength $scan_flops] && !$se_inverted && $
 # SLVT at most a quarter of the standard cells.
 set counts {L 0 R 0 SL 0}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} { dict incr counts $vt }
 }
 set cells [tcl::mathop::+ {*}[dict values $counts]]

@@ -96,8 +96,43 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
+[[allow]]
+what = "unread_input"
+names = ["cls_data[0]", "cls_data[1]", "cls_data[2]", "cls_data[3]", "cls_data[4]", "cls_data[5]", "cls_data[6]", "cls_data[7]",
+         "cls_data[8]", "cls_data[9]", "cls_data[10]", "cls_data[11]", "cls_data[12]", "cls_data[13]", "cls_data[14]",
+         "cls_data[15]", "cls_data[16]"]
+reason = "the classifier word's 17 reserved bits are not stored"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]",
+         "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no writable register field lies above bit 15"
+
 [timing]
 max_delay_ns = 1.111   # resets and the APB crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb.request", "registers.acknowledge"]
+reason = "the APB access's request and acknowledge, each through two flops into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb.request_address", "apb.request_write", "apb.request_write_data"]
+to = ["registers.access_address", "registers.access_write", "registers.access_write_data"]
+reason = "held in the APB domain while the request is up, and taken in the core when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["registers.response_read_data", "registers.response_error"]
+to = ["apb.prdata", "apb.pslverr"]
+reason = "held stable while the acknowledge is up, and taken in the APB domain when the synchronized acknowledge rises"
 
 [[crossing]]
 scheme = "reset"

@@ -29,8 +29,8 @@ driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "*"
-input_pct = [0, 35]
-output_pct = [0, 65]
+input_pct = [0, 65]
+output_pct = [0, 70]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 

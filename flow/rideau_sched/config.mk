@@ -83,7 +83,8 @@ export CLOCK_TREE_SDC = constraints/rideau_sched_func.sdc
 export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
                     HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# Flat timing read one top input 1 ps short of hold at FF, where the top alone had 10 ps, so repair keeps 15 ps.
+export HOLD_SLACK_MARGIN = 15
 
 # GLOBAL ROUTE
 # The router's own repair settings for the top stand in their hook, ahead of global routing.

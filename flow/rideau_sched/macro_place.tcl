@@ -40,15 +40,28 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 
 # CHANNELS
-# The channels between pair rows hold only wires and repeaters: soft blockages keep the placer's cells out,
-# but not the buffers of repair. The spine runs on through them.
+# The channels between pair rows hold only wires. Soft blockages kept the global placer's cells out, but
+# legalization and repair still put 97 logic cells there (top-route-1), and hard ones clash with the taps.
+# So the rows in a channel are cut back to the spine, which runs on through it. No net needs a repeater
+# across a channel.
 set spine_left [expr {round(($core_left + $width) * $dbu)}]
 set spine_right [expr {round($east_x * $dbu)}]
+set cut 0
 for {set pair 0} {$pair < 3} {incr pair} {
   set upper [[[$block findInst [dict get $partitions [expr {2 * $pair}]]] getBBox] yMin]
   set lower [[[$block findInst [dict get $partitions [expr {2 * $pair + 2}]]] getBBox] yMax]
-  foreach {left right} [list [$core xMin] $spine_left $spine_right [$core xMax]] {
-    set blockage [odb::dbBlockage_create $block $left $lower $right $upper]
-    $blockage setSoft
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    set site [$row getSite]
+    if {$y < $lower || $y + [$site getHeight] > $upper} continue
+    set site_width [$site getWidth]
+    set first [expr {$x + int(ceil(double($spine_left - $x) / $site_width)) * $site_width}]
+    set count [expr {($spine_right - $first) / $site_width}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $first $y $orient HORIZONTAL $count $site_width
+    incr cut
   }
 }
+puts "macro placement: $cut rows in the channels cut back to the spine"

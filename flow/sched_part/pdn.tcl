@@ -19,16 +19,26 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRID
 # The SRAM supply pins are horizontal M4 bars over the whole macro. Denser M5 straps cross them and reach the M6 straps above.
-# The register file is only 8.36 um wide, so the straps stand 1.08 um apart to give it enough vias: at 2.16 um
-# it dropped 3.3 mV.
+# The register file is only 8.36 um wide and draws its whole current over few columns of vias, so its straps are
+# 0.216 um wide: at 0.12 um and 1.08 um apart it still dropped 2.1 mV, just over the partition's share.
 set sram_masters {}
+set regfile_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] && [lsearch -exact $sram_masters [$master getName]] < 0} {
-    lappend sram_masters [$master getName]
+  set name [$master getName]
+  if {![$master isBlock] || [lsearch -exact [concat $sram_masters $regfile_masters] $name] >= 0} continue
+  if {[string match *regfile* $name]} {
+    lappend regfile_masters $name
+  } else {
+    lappend sram_masters $name
   }
 }
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+define_pdn_grid -name regfile -voltage_domains CORE -macro -cells $regfile_masters -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid regfile -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
