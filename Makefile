@@ -241,4 +241,5 @@ include mk/ci.mk
 
 # The project's own checks of the layouts and of the design, then sign-off of both levels with them, outside CI
 include mk/physical_checks.mk
+include mk/checks.mk
 include mk/signoff.mk

@@ -24,3 +24,10 @@ top-place-6,rideau_sched,2026-12-25,3_place,28.8,0.0,9.5,,,115218,51403,0b6518a
 top-place-7,rideau_sched,2026-12-25,3_place,64.4,0.0,11.2,,,115182,50915,0b6518a
 cts-top-1,rideau_sched,2026-12-25,4_cts,57.6,0.0,10.0,,,115232,51526,0b6518a
 grt-top-1,rideau_sched,2026-12-25,5_1_grt,105.2,0.0,10.6,56,,116596,67974,0b6518a
+final-1,sched_part,2026-12-25,6_final,30.0,0.0,6.5,2,0,7398,29953,b39a049
+grt-top-2,rideau_sched,2026-12-25,5_1_grt,32.3,0.0,13.0,,,,,0b6518a
+top-route-0,rideau_sched,2026-12-25,6_final,47.5,0.0,11.7,,0,115279,51686,0b6518a
+final-2,sched_part,2026-12-25,6_final,46.9,0.0,9.3,0,0,7403,30054,b39a049
+top-route-1,rideau_sched,2026-12-25,6_final,95.2,0.0,9.6,3,0,115289,51967,0b6518a
+final-3,sched_part,2026-12-25,6_final,46.0,0.0,11.1,0,0,7435,30339,b39a049
+top-route-2,rideau_sched,2026-12-25,6_final,120.1,0.0,14.4,5,0,115459,52027,0b6518a

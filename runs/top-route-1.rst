@@ -13,7 +13,8 @@ session), in one make call at 6 threads. Two changes came first.
   time. A probe on the saved ``4_cts`` database with it turned off inserted no buffer at all. It is now turned off
   at the top, by a hook in ``tools/``.
 - The final report stopped on the drop analysis of the grid, since the platform gives M8 and M9 no resistance. A
-  hook before the final report sets them from the extraction rules.
+  hook before the final report sets them from the extraction rules. This first route, on the views of
+  ``final-1`` (``top-route-0``), read +47.5 ps of setup and +11.7 ps of hold with no router violation.
 
 Result
 ------

@@ -2909,4 +2909,23 @@ module rideau_sched_tb;
     end
   end
 
+  // FOUR-STATE RUN
+  // Traffic on every beam from a reset to idle, for the check that no control output is unknown.
+  initial begin
+    #0.5;
+    if (test_name == "xcheck") begin
+      selected = 1;
+      begin_subtest("xcheck_traffic");
+      bring_up();
+      open_gateways();
+      traffic_on('1);
+      wait_cycles(600);
+      traffic_off();
+      wait_drained();
+      wait_cycles(300);
+      end_subtest();
+      finish_bench();
+    end
+  end
+
 endmodule

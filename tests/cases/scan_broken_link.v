@@ -1,0 +1,67 @@
+// Partition netlist with eight chains of three scan flops, in which chain 5 skips its first flop.
+module sched_part (clk, rst_n, scan_en, scan_in, scan_out);
+ input clk;
+ input rst_n;
+ input scan_en;
+ input [7:0] scan_in;
+ output [7:0] scan_out;
+
+ wire chain0_q0;
+ wire chain0_q1;
+ wire chain0_q2;
+ wire chain1_q0;
+ wire chain1_q1;
+ wire chain1_q2;
+ wire chain2_q0;
+ wire chain2_q1;
+ wire chain2_q2;
+ wire chain3_q0;
+ wire chain3_q1;
+ wire chain3_q2;
+ wire chain4_q0;
+ wire chain4_q1;
+ wire chain4_q2;
+ wire chain5_q0;
+ wire chain5_q1;
+ wire chain5_q2;
+ wire chain6_q0;
+ wire chain6_q1;
+ wire chain6_q2;
+ wire chain7_q0;
+ wire chain7_q1;
+ wire chain7_q2;
+
+ SDFHx1_ASAP7_75t_R chain0_flop0 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(scan_in[0]), .QN(chain0_q0));
+ SDFHx1_ASAP7_75t_R chain0_flop1 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(chain0_q0), .QN(chain0_q1));
+ SDFHx1_ASAP7_75t_R chain0_flop2 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(chain0_q1), .QN(chain0_q2));
+ SDFHx1_ASAP7_75t_R chain1_flop0 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(scan_in[1]), .QN(chain1_q0));
+ SDFHx1_ASAP7_75t_R chain1_flop1 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(chain1_q0), .QN(chain1_q1));
+ SDFHx1_ASAP7_75t_R chain1_flop2 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(chain1_q1), .QN(chain1_q2));
+ SDFHx1_ASAP7_75t_R chain2_flop0 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(scan_in[2]), .QN(chain2_q0));
+ SDFHx1_ASAP7_75t_R chain2_flop1 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(chain2_q0), .QN(chain2_q1));
+ SDFHx1_ASAP7_75t_R chain2_flop2 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(chain2_q1), .QN(chain2_q2));
+ SDFHx1_ASAP7_75t_R chain3_flop0 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(scan_in[3]), .QN(chain3_q0));
+ SDFHx1_ASAP7_75t_R chain3_flop1 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(chain3_q0), .QN(chain3_q1));
+ SDFHx1_ASAP7_75t_R chain3_flop2 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(chain3_q1), .QN(chain3_q2));
+ SDFHx1_ASAP7_75t_R chain4_flop0 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(scan_in[4]), .QN(chain4_q0));
+ SDFHx1_ASAP7_75t_R chain4_flop1 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(chain4_q0), .QN(chain4_q1));
+ SDFHx1_ASAP7_75t_R chain4_flop2 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(chain4_q1), .QN(chain4_q2));
+ SDFHx1_ASAP7_75t_R chain5_flop0 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(scan_in[5]), .QN(chain5_q0));
+ SDFHx1_ASAP7_75t_R chain5_flop1 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(scan_in[5]), .QN(chain5_q1));
+ SDFHx1_ASAP7_75t_R chain5_flop2 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(chain5_q1), .QN(chain5_q2));
+ SDFHx1_ASAP7_75t_R chain6_flop0 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(scan_in[6]), .QN(chain6_q0));
+ SDFHx1_ASAP7_75t_R chain6_flop1 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(chain6_q0), .QN(chain6_q1));
+ SDFHx1_ASAP7_75t_R chain6_flop2 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(chain6_q1), .QN(chain6_q2));
+ SDFHx1_ASAP7_75t_R chain7_flop0 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(scan_in[7]), .QN(chain7_q0));
+ SDFHx1_ASAP7_75t_R chain7_flop1 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(chain7_q0), .QN(chain7_q1));
+ SDFHx1_ASAP7_75t_R chain7_flop2 (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(chain7_q1), .QN(chain7_q2));
+
+ assign scan_out[0] = chain0_q2;
+ assign scan_out[1] = chain1_q2;
+ assign scan_out[2] = chain2_q2;
+ assign scan_out[3] = chain3_q2;
+ assign scan_out[4] = chain4_q2;
+ assign scan_out[5] = chain5_q2;
+ assign scan_out[6] = chain6_q2;
+ assign scan_out[7] = chain7_q2;
+endmodule
