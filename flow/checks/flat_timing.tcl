@@ -105,6 +105,7 @@ sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set text [sta::redirect_string_end]
 set counts {internal 0 boundary 0 top 0}
+set bare {}
 foreach line [split $text "\n"] {
   if {![regexp {^ (\S+)$} $line -> name]} continue
   set name [string map {\\ {}} $name]
@@ -117,12 +118,13 @@ foreach line [split $text "\n"] {
   if {$net eq ""} { error "annotation report names $name, which has no net" }
   set owners [owner $name]
   set loads 0
-  foreach other [sta::net_connected_pins_sorted $net] {
+  foreach other [get_pins -quiet -of_objects $net] {
     if {[$other is_hierarchical] || ![$other is_load]} continue
     incr loads
     lappend owners [owner [get_full_name $other]]
   }
   if {!$loads} continue
+  lappend bare $name
   set owners [lsort -unique $owners]
   if {[llength $owners] > 1} {
     dict incr counts boundary
@@ -132,7 +134,7 @@ foreach line [split $text "\n"] {
     dict incr counts internal
   }
 }
-step "annotation: [dict get $counts internal] internal, [dict get $counts boundary] boundary and [dict get $counts top] top drivers short of parasitics"
+step "annotation: [dict get $counts internal] internal, [dict get $counts boundary] boundary and [dict get $counts top] top drivers short of parasitics [lrange $bare 0 4]"
 
 # PATH CLASSES
 # The worst path of each class by its start and end: top to partition inputs, partition outputs to top, inside a
