@@ -30,14 +30,16 @@ $(CELL_MODELS): scripts/cell_models.tcl
 # ------------------------------------------------------------------------------
 # SCAN SHIFT
 # ------------------------------------------------------------------------------
-# The partition alone, and the top with the partition's netlist in every copy, so that chains 0 to 7 run
-# through all eight partitions and chains 8 to 15 through the top's own flops. The check must fail on
-# tests/cases/scan_broken_link.v with its chain list (SCAN_PART_NETLIST, SCAN_PART_CHAINS), whose chain 5
-# skips a flop.
+# The partition alone, and the top with every copy of the partition replaced by a shift model of its chain
+# list, so that chains 8 to 15 run through the top's own flops and chains 0 to 7 through the top's links
+# and all eight copies. The partition check must fail on tests/cases/scan_broken_link.v with its chain list
+# (SCAN_PART_NETLIST, SCAN_PART_CHAINS), whose chain 5 skips a flop. The top check must fail with
+# SCAN_TOP_MODEL_SWAP=0,2, which exchanges the lengths of chains 0 and 2 in the model only.
 SCAN_PART_NETLIST ?= $(CHECKS_PART_RESULTS)/6_final.v
 SCAN_PART_CHAINS ?= $(CHECKS_PART_RESULTS)/scan_chains.txt
 SCAN_TOP_NETLIST ?= $(CHECKS_TOP_RESULTS)/6_final.v
 SCAN_TOP_CHAINS ?= $(CHECKS_TOP_RESULTS)/scan_chains.txt
+SCAN_TOP_MODEL_SWAP ?=
 SCAN_SHIFT = python3 scripts/scan_shift.py --models $(CELL_MODELS) $(addprefix --models ,$(CHECKS_MACRO_MODELS)) \
   --threads $(CHECKS_THREADS) --clock clk
 
@@ -46,8 +48,9 @@ check-scan-part: $(CELL_MODELS)
 	  --hold rst_n=1 --build $(CHECKS_BUILD)/scan_sched_part
 
 check-scan-top: $(CELL_MODELS)
-	@$(SCAN_SHIFT) --top rideau_sched --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_PART_NETLIST) \
-	  --chains $(SCAN_TOP_CHAINS) --partition-chains $(SCAN_PART_CHAINS) --separate sched_part --clock pclk \
+	@$(SCAN_SHIFT) --top rideau_sched --netlist $(SCAN_TOP_NETLIST) --chains $(SCAN_TOP_CHAINS) \
+	  --partition sched_part --partition-ports $(SCAN_PART_NETLIST) --partition-chains $(SCAN_PART_CHAINS) \
+	  $(if $(SCAN_TOP_MODEL_SWAP),--swap-model-chains $(SCAN_TOP_MODEL_SWAP)) --clock pclk \
 	  --hold rst_n=1 --hold presetn=1 --build $(CHECKS_BUILD)/scan_rideau_sched
 
 # ------------------------------------------------------------------------------

@@ -42,14 +42,13 @@ def read_chain_list(path):
     return chains
 
 
-def expected_chains(arguments):
+def expected_chains(arguments, partition_chains):
     expected = dict(read_chain_list(arguments.chains))
     # A chain through the partitions runs through the same chain of each copy in turn.
-    if arguments.partition_chains:
-        for index, length in read_chain_list(arguments.partition_chains).items():
-            if index in expected:
-                fail(f"chain {index} is in both lists")
-            expected[index] = length * arguments.partition_count
+    for index, length in partition_chains.items():
+        if index in expected:
+            fail(f"chain {index} is in both lists")
+        expected[index] = length * arguments.partition_count
     return expected
 
 
@@ -76,6 +75,61 @@ def module_ports(path, module):
     if not ports:
         fail(f"no ports read for {module} in {path}")
     return ports
+
+
+def count_instances(path, module):
+    """Counts the instances of a module in a structural netlist that must not define it."""
+    count = 0
+    with open(path) as handle:
+        for line in handle:
+            if re.match(rf"\s*module\s+{re.escape(module)}\s*[(;]", line):
+                fail(f"{path} defines {module}, which the shift model replaces")
+            if re.match(rf"\s*{re.escape(module)}\s+(\\\S+|\w+)\s*\(", line):
+                count += 1
+    return count
+
+
+# PARTITION SHIFT MODEL
+def swapped_lengths(lengths, pair):
+    """The chain lengths with two of them exchanged, so that the model no longer matches the chain list."""
+    first, _, second = pair.partition(",")
+    if not (first.isdigit() and second.isdigit()):
+        fail(f"cannot swap chains {pair}")
+    first, second = int(first), int(second)
+    if first not in lengths or second not in lengths or lengths[first] == lengths[second]:
+        fail(f"chains {pair} are not two chains of different lengths")
+    swapped = dict(lengths)
+    swapped[first], swapped[second] = lengths[second], lengths[first]
+    return swapped
+
+
+def write_partition_model(path, module, ports, clock, lengths):
+    declarations = []
+    for direction, name, width in ports:
+        kind = "input  wire" if direction == "input" else "output wire"
+        declarations.append(f"  {kind} {f'[{width - 1}:0] ' if width > 1 else ''}{name}")
+    lines = [f"module {module} ("]
+    lines.append(",\n".join(declarations))
+    lines += [");", ""]
+
+    # Each link of the layout's chain leaves a flop at QN, so an odd chain inverts at its output.
+    for chain, length in sorted(lengths.items()):
+        lines += [f"  reg [{length - 1}:0] chain_{chain};", "",
+                  f"  always @(posedge {clock}) begin",
+                  "    if (scan_en)"]
+        if length == 1:
+            lines.append(f"      chain_{chain} <= scan_in[{chain}];")
+        else:
+            lines.append(f"      chain_{chain} <= {{chain_{chain}[{length - 2}:0], scan_in[{chain}]}};")
+        lines += ["  end", "",
+                  f"  assign scan_out[{chain}] = {'~' if length % 2 else ''}chain_{chain}[{length - 1}];", ""]
+
+    for direction, name, width in ports:
+        if direction == "output" and name != "scan_out":
+            lines.append(f"  assign {name} = {width}'d0;")
+    lines += ["", "endmodule"]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 # BENCH
@@ -181,19 +235,28 @@ def main():
     parser.add_argument("--netlist", action="append", required=True, help="structural netlists")
     parser.add_argument("--models", action="append", required=True, help="cell and macro models")
     parser.add_argument("--chains", required=True, help="chain list of the level")
+    parser.add_argument("--partition", help="partition module, replaced in every copy by a shift model of its chains")
+    parser.add_argument("--partition-ports", help="netlist whose header gives the partition's ports")
     parser.add_argument("--partition-chains", help="chain list of the partition, for the chains that run through it")
     parser.add_argument("--partition-count", type=int, default=8)
+    parser.add_argument("--partition-clock", default="clk", help="clock port of the partition")
+    parser.add_argument("--swap-model-chains", metavar="A,B",
+                        help="exchange the lengths of two chains in the shift model only, so that the check fails")
     parser.add_argument("--clock", action="append", default=[], help="clock ports, all driven by the shift clock")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held through the run")
-    parser.add_argument("--separate", action="append", default=[],
-                        help="module built once for all its copies, such as the partition below the top")
     parser.add_argument("--build", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
     start = time.time()
-    expected = expected_chains(arguments)
+    partition_options = [arguments.partition, arguments.partition_ports, arguments.partition_chains]
+    if any(partition_options) and not all(partition_options):
+        fail("--partition, --partition-ports and --partition-chains go together")
+    if arguments.swap_model_chains and not arguments.partition:
+        fail("--swap-model-chains needs a partition model")
+    partition_chains = read_chain_list(arguments.partition_chains) if arguments.partition else {}
+    expected = expected_chains(arguments, partition_chains)
     for path in arguments.netlist + arguments.models:
         if not os.path.isfile(path):
             fail(f"input {path} is missing")
@@ -214,9 +277,36 @@ def main():
             fail(f"cannot hold {item}")
         held[name] = int(value)
 
-    # MODELS AND BENCH
+    # PARTITION MODEL
+    # The partition's own netlist is proven by its own check. Its copies stand here as shift registers of its
+    # chain lengths, because the netlist in all eight copies takes the top's build past half an hour.
     os.makedirs(arguments.build, exist_ok=True)
     sources = arguments.models + arguments.netlist
+    if arguments.partition:
+        copies = sum(count_instances(path, arguments.partition) for path in arguments.netlist)
+        if copies != arguments.partition_count:
+            fail(f"{arguments.top} holds {copies} copies of {arguments.partition}, not {arguments.partition_count}")
+        partition_ports = module_ports(arguments.partition_ports, arguments.partition)
+        partition_widths = {name: width for _, name, width in partition_ports}
+        for name in ["scan_en", "scan_in", "scan_out", arguments.partition_clock]:
+            if name not in partition_widths:
+                fail(f"{arguments.partition} has no port {name}")
+        if partition_widths["scan_in"] != partition_widths["scan_out"] or \
+                sorted(partition_chains) != list(range(partition_widths["scan_out"])):
+            fail(f"{arguments.partition_chains} lists chains {sorted(partition_chains)} for "
+                 f"{partition_widths['scan_in']} scan inputs and {partition_widths['scan_out']} scan outputs")
+        model_lengths = partition_chains
+        if arguments.swap_model_chains:
+            model_lengths = swapped_lengths(partition_chains, arguments.swap_model_chains)
+            print(f"scan {arguments.partition} model: chains {arguments.swap_model_chains} swapped")
+        model_path = os.path.join(arguments.build, f"{arguments.partition}_shift_model.v")
+        write_partition_model(model_path, arguments.partition, partition_ports, arguments.partition_clock,
+                              model_lengths)
+        sources.append(model_path)
+        print(f"scan {arguments.top}: {copies} copies of {arguments.partition} as a shift model of "
+              f"{', '.join(str(model_lengths[chain]) for chain in sorted(model_lengths))} flops")
+
+    # MODELS AND BENCH
     stub_path = os.path.join(arguments.build, "physical_cells.v")
     write_stubs(stub_path, arguments.netlist, arguments.models)
     cycles = max(expected.values()) + MARGIN_CYCLES
@@ -232,18 +322,11 @@ def main():
                "--top-module", "scan_shift_bench", "-Mdir", objects, "-o", "shift",
                # A shift run is short, so the C++ is compiled without optimization to keep the build short.
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
-    # A partition netlist inlined into each of its eight copies takes the top's build past half an hour.
-    if arguments.separate:
-        configuration = os.path.join(arguments.build, "separate.vlt")
-        with open(configuration, "w") as handle:
-            handle.write("`verilator_config\n")
-            for module in arguments.separate:
-                handle.write(f"no_inline -module \"{module}\"\n")
-        command.append(configuration)
     command += [stub_path] + sources + [bench_path]
     with open(log_path, "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            fail(f"the netlist did not build, see {log_path}")
+            built = f"the netlist with the {arguments.partition} model" if arguments.partition else "the netlist"
+            fail(f"{built} did not build, see {log_path}")
     if os.path.exists(trace_path):
         os.remove(trace_path)
     run_log = os.path.join(arguments.build, "run.log")
