@@ -4,7 +4,7 @@
 # make ci runs every landing check in turn, goes on after a failure, and ends with the count of steps.
 # Sign-off's own checks come from the signoff command; the other steps are the project's.
 CI_BUILD := $(BUILD)/ci
-CI_SIGNOFF_GROUPS := lock,design,bench,mutants
+CI_SIGNOFF_GROUPS := lock,design,bench,mutants,coverage
 PART_PLACED_DEF = $(PART_RESULTS)/3_place.odb.def
 TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 
