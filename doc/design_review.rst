@@ -124,7 +124,9 @@ stalls without loss, and low where only margin is at stake.
      - About 2,000 hold cells are budgeted, with a 5 um channel between the
        bank columns, the kit's delay cells freed for hold repair and the
        SRAM clock pins on the register tree.
-     - Hold-cell count at the SRAM pins after the clock tree and hold repair: not run yet, listed as open
+     - Hold repair at the clock tree put 78 cells in front of SRAM inputs (at most 1 on one input) and 460 in
+       all, and sign-off reads +12.1 ps of hold at FF (runs ``final-3``, ``signoff-part-3``). The budget of
+       about 2,000 was not needed, because the SRAM clock pins share the flops' latency.
    * - R-14
      - The pool is empty and queue q holds only A, with its link to B still
        pending. q is served in that window, so the read of A returns no valid

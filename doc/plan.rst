@@ -1598,18 +1598,52 @@ Verification
 
 The top-level testbench is self-checking and written from this plan and the
 interface note, with a reference model in SystemVerilog that keeps unbounded
-tags. It has nine runs, about 30 s together in Verilator. Every departure is
-checked for loss, duplication, order within and across classes against the
-model, the sequence field, the shaping bound, credit, and the gateway that
-the active map gives at the decision cycle. The partition is tested where it
-stands, in all eight copies. The partition has unit benches of its own for
-the queue engine and the scheduler side.
+tags. It has eleven runs, about 42 s together in Verilator. Every departure
+is checked for loss, duplication, order within and across classes against
+the model, the sequence field, the shaping bound, credit, and the gateway
+that the active map gives at the decision cycle. The partition is tested
+where it stands, in all eight copies. The partition has unit benches of its
+own for the queue engine and the scheduler side.
 
 The RTL carries immediate assertions for the rules that are not visible at
 the ports: the commit reaches all eight partitions in one cycle, every grant
 is answered at its fixed latency on the granted gateway, no transfer reaches
 a closed clock gate, and no send is made without credit. The bench turns
 them on once the reset has reached every register.
+
+The bench reaches 100% of the lines and branches of the partition's RTL, and
+100% of the lines and 545 of the 546 branches of the whole design. The one
+arm not reached is the else arm of ``if (request_seen)`` in the register
+block, which runs only if a table read ends after an APB reset has dropped
+the request. A request stays up for at least one ``pclk`` period, 9 core
+cycles, and a table read ends within 7, so no legal input reaches it. It has
+no exclusion, because an exclusion would also take out the reachable arm on
+the same line.
+
+Beside sign-off, the project's own checks (``make signoff``) are:
+
+* a scan shift through every chain of each level's routed netlist, the
+  partitions at the top replaced by a shift model of their chains, which
+  the partition's own run covers;
+* a short four-state run of the RTL in the simulator, in which none of 191
+  control outputs of the top and its partitions is unknown after reset;
+* flat timing across both levels with extracted parasitics, at all eight
+  placements, setup at SS and hold at FF;
+* standard-cell idle power as a share of full load, for partition 0 and for
+  the whole design, from a gate-level run of the workload's two windows;
+* the SLVT share of both levels and of the whole design;
+* the floorplan figures of both levels (outline, utilization, channels, pin
+  sides, macro orientation, scan chains, routing layers).
+
+The commit and decision-to-port latencies are checked by RTL assertions and
+by the bench in every run.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 0b6518a, the last change to ``rtl/``. From here
+on an RTL change needs a reason from a report, a review or a failing test,
+and coverage is part of the landing checks.
 
 Known weaknesses
 ----------------
@@ -1625,3 +1659,11 @@ Known weaknesses
   come back empty.
 * The top's size is 2.2 times its estimate, and its spine is nearly full at
   placement.
+* The router's own repair against crosstalk is turned off at the top, since
+  it added 15,470 buffers that no limit asks for. Crosstalk on the top's
+  wires over the partitions is analysed by neither the flow nor sign-off.
+* The top's grant flops for the two north pairs sit toward the egress
+  allocator, not next to their partitions, so those crossings take most of a
+  period (see Before and after). They meet timing with the rebudget.
+* The scan check of the top cannot tell in which order the eight copies are
+  threaded, since their shift models are alike.

@@ -5,9 +5,11 @@
 # and then on the top (whose check of levels reads the partition's run), and then the project's own checks.
 # It goes on after a failure and ends with the count of steps; any failed step fails the target.
 SIGNOFF_OUT := $(BUILD)/signoff
+OWN_CHECKS := flat-timing slvt-share floorplan-part-final floorplan-top check-scan-part check-scan-top check-xcheck \
+  check-idle-power-part check-idle-power-top
 SIGNOFF_STEPS := build part top $(OWN_CHECKS)
 
-.PHONY: signoff $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+.PHONY: signoff signoff-step-build signoff-step-part signoff-step-top $(addprefix signoff-step-,$(OWN_CHECKS))
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)/steps
@@ -20,8 +22,14 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
+# The layouts that sign-off reads, and the committed bump map checked against the top's routed grid.
 signoff-step-build:
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff $(PART_RESULTS)/6_final.odb.def $(TOP_RESULTS)/6_final.odb.def
+	python3 flow/rideau_sched/bumps.py $(TOP_RESULTS)/6_final.odb.def $(SIGNOFF_OUT)/bumps.toml
+	cmp $(SIGNOFF_OUT)/bumps.toml signoff/rideau_sched.bumps.toml
+
+$(addprefix signoff-step-,$(OWN_CHECKS)): signoff-step-%:
+	$(MAKE) --no-print-directory $*
 
 # Only SIGNOFF PASS passes a level: OPEN, with its misses on the pending list, counts as a failed step here.
 signoff-step-part:
