@@ -1102,8 +1102,8 @@ Power grid
 The partition has rails on M1 and M2 and straps on M5 and M6, with its
 supply pins on M6. The M5 straps stand 2.7 um apart, since most of the drop
 is in the thin rails between them. Over the SRAMs, M5 straps 1.08 um apart
-cross their M4 supply pins, 0.216 um wide instead of 0.12 over the register file, which is
-only 8.36 um wide and draws its current over few columns of vias. The top
+cross their M4 supply pins, and 0.54 um apart over the register file, which
+is only 8.36 um wide and draws its current over few columns of vias. The top
 has a mesh on M8 and M9 with vias through M7 to the partitions' M6 and to
 its own M5 and M6 grid, and is fed at bump pads on the M9 straps, with a bump
 column over each strip of banks along the east and west edges. Each rail has

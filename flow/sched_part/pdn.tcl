@@ -19,8 +19,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRID
 # The SRAM supply pins are horizontal M4 bars over the whole macro. Denser M5 straps cross them and reach the M6 straps above.
-# The register file is only 8.36 um wide and draws its whole current over few columns of vias, so its straps are
-# 0.216 um wide: at 0.12 um and 1.08 um apart it still dropped 2.1 mV, just over the partition's share.
+# The register file is only 8.36 um wide and draws its whole current over few columns of vias, so its straps
+# stand 0.54 um apart: at 1.08 um it dropped 2.1 mV, just over the partition's share. Wider straps would do it
+# too, but their two-cut V4 arrays leave M4 shapes of an even multiple of the minimum width (rule M4.W.3).
 set sram_masters {}
 set regfile_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -39,6 +40,6 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 define_pdn_grid -name regfile -voltage_domains CORE -macro -cells $regfile_masters -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid regfile -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.5
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
