@@ -220,8 +220,8 @@ equivalence-part: $(PART_CHECK_ODB)
 # ==============================================================================
 # Layout pictures for the documents, drawn by OpenROAD from the DEF of a level's last stage, without a window.
 PICTURE_EXE := /usr/local/bin/openroad
-PART_PICTURE_STAGE ?= 5_2_route
-TOP_PICTURE_STAGE ?= 3_place
+PART_PICTURE_STAGE ?= 6_final
+TOP_PICTURE_STAGE ?= 6_final
 
 .PHONY: pictures
 pictures: doc/images/sched_part.png doc/images/rideau_sched.png
