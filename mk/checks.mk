@@ -105,13 +105,15 @@ $(1).sums: FORCE
 $(1): $(1).sums $$(POWER_BENCH_SOURCES) scripts/power_trace.cpp scripts/power_trace.vlt
 	@mkdir -p $$(@D)
 	python3 scripts/physical_cells.py $$(addprefix --netlist ,$(2)) --output $$(@D)/physical_cells.v
-	$$(CHECKS_VERILATOR) --cc --exe --build --assert --trace --trace-underscore --top-module rideau_sched_tb \
+	$$(CHECKS_VERILATOR) $(4) --cc --exe --build --assert --trace --trace-underscore --top-module rideau_sched_tb \
 	  -Mdir $$(@D) scripts/power_trace.vlt $$(POWER_BENCH_SOURCES) $$(@D)/physical_cells.v $(2) $(3) \
 	  $$(abspath scripts/power_trace.cpp) \
 	  > $$(@D)/build.log 2>&1 || { echo "gate-level bench: FAIL, see $$(@D)/build.log"; exit 1; }
 endef
 $(eval $(call power_gate_bench,$(POWER_PART_BENCH),$(POWER_PART_NETLIST),$(filter-out rtl/sched_part.v,$(sort $(wildcard rtl/*.v)))))
-$(eval $(call power_gate_bench,$(POWER_TOP_BENCH),$(POWER_TOP_NETLIST) $(POWER_PART_NETLIST)))
+# Verilator 5.046 stops on the whole design's netlist in its localize step (V3Localize, internal error), which
+# -fno-localize leaves out.
+$(eval $(call power_gate_bench,$(POWER_TOP_BENCH),$(POWER_TOP_NETLIST) $(POWER_PART_NETLIST),,-fno-localize))
 
 # Partition 0 of the bench
 check-idle-power-part: $(if $(wildcard $(POWER_PART_NETLIST)),$(POWER_WINDOWS_LOG) $(POWER_PART_BENCH))
