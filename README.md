@@ -10,65 +10,97 @@ the queues keep running. It is built in ASAP7 at 900 MHz as one partition,
 queue-state register file), placed eight times in four mirrored pairs along a
 vertical spine, and a top level, `rideau_sched`.
 
-![Top level rideau_sched at placement: eight partitions in four mirrored pairs along the spine, placement density shown](doc/images/rideau_sched.png)
+![Top level rideau_sched, routed: eight partitions in four mirrored pairs along the spine, placement density shown](doc/images/rideau_sched.png)
 
-**Status: not signed off.** Both levels are at full size. The partition is
-routed with no router violation; the top has been taken through its clock
-tree and global route. No level has had a whole sign-off run. Each figure
-below names the run that made it. The layout runs are recorded in `runs/`,
-where `runs.csv` gives the commit of each run's RTL; the bench figures are
-from commit 94b17fd, and the mutant figures from commit ffab0c4.
+**Status: the partition is signed off; the whole design is not yet.** Both
+levels have been taken from RTL to GDS. The partition passed a whole sign-off
+run in both modes (SIGNOFF PASS, run `signoff-part-4`). The top passed every check of its whole run but one electrical item, a missing buffer at the input `acm_valid` (SIGNOFF FAIL, run `signoff-top-3`). Flat
+timing across both levels passes at all eight placements but for one top
+input's hold. Each figure below names the run that made it; the runs are
+recorded in `runs/`, where `runs.csv` gives the commit of each run's RTL.
+The RTL is frozen at commit 0b6518a. The layout figures come from the
+layouts built from commit 4dcfd8b (`final-4`, `top-route-3`), apart from the
+idle power (`final-3`); the bench figures come from the frozen RTL.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition timing, SS 0.63 V 100 C | 1.111 ns | setup +30.4 ps, hold +6.5 ps at FF, routed and extracted | route-2 |
-| Top timing, SS | 1.111 ns | setup +105.2 ps, hold +10.6 ps at FF, global routes (estimate) | grt-top-1 |
-| Flat setup and hold, eight placements | met | not run | |
-| Egress, four ports, every partition backlogged | at least 3,960 per 1,000 cycles | 4,000 (contiguous map and the DR-3 map) | bench `workload` |
-| Ingress, mixed beams | at least 990 per 1,000 cycles | 1,000 | bench `workload` |
+| Partition timing, SS 0.63 V 100 C | 1.111 ns | setup +29.8 ps at SS, hold +13.3 ps at FF, both modes, extracted | signoff-part-4 |
+| Top timing, SS | 1.111 ns | setup +109.1 ps at SS, hold +8.7 ps at FF, both modes, extracted, partitions by their views | signoff-top-3 |
+| Flat setup and hold, eight placements, one constraint set | met | setup +22.3 ps inside the partitions, +174.2 ps into them, +277.6 ps out of them, +101.5 ps in the top; hold +14.4, +72.9 and +34.9 ps, and -2.0 ps at one top input (`scan_in[9]`, see Open) | checks-3 |
+| Egress, four ports, every partition backlogged | at least 3,960 per 1,000 cycles | 4,000 (contiguous map and the DR-3 map) | bench `workload`, signoff-part-4 |
+| Ingress, mixed beams | at least 990 per 1,000 cycles | 1,000 | bench `workload`, signoff-part-4 |
 | Commit, strobe to active registers | at most 5 cycles, same cycle everywhere | 4 cycles, same cycle (RTL assertion and bench) | bench `commit` |
 | Partition decision to gateway port | at most 6 cycles, fixed | 6 cycles, fixed | bench, every run |
 | Partition enqueue rate from the free lists | 1 every 2 cycles | 499 per 1,000 cycles | bench `queues` |
-| Partition size | 26,000 cells (estimate) | 25,543 at 7 class queues per beam | classes-7 |
-| Top size | 18,000 cells (estimate) | 36,894 | top-place-7 |
-| SLVT share | at most 25% of cells | partition 4.8%, top 4.6% | cts-1, grt-top-1 |
-| Partition outline | 1.5:1, ports on the long edge, 52% start | 94.878 x 142.56 um, every port on the east edge, 52% | ci-2 |
-| Top channels | at most 12 um | 10.26 um | top-place-7 |
-| Hold cells at the SRAM inputs | about 2,000 budgeted | 147 (435 in all) | route-2 |
-| Static IR drop | 0.3% partition, 2.7% top | not run | |
-| Standard-cell idle power | at most 15% of full load | not run | |
+| Partition size | 26,000 cells (estimate) | 25,538 at synthesis, 7 class queues per beam | signoff-part-4 |
+| Top size | 18,000 cells (estimate) | 36,703 at synthesis (240,918 with the eight partitions) | signoff-top-3 |
+| SLVT share | at most 25% of cells | partition 6.5%, top 0.7%, whole design 5.5% | checks-3 |
+| Partition outline | 1.5:1, ports on the long edge, 52% start | 94.878 x 142.56 um, every port on the east edge, 52% at synthesis, 56.9% routed | checks-3 |
+| Top channels | plain, at most 12 um | 8.64 to 10.8 um, no cell in them | checks-3 |
+| Static IR drop, 3 mW and 2 mW per SRAM | 0.3% partition, 2.7% top | partition 0.22%; top 2.05% at 90 bumps a rail | signoff-part-4, signoff-top-3 |
+| Standard-cell idle power | at most 15% of full load | partition 1.86% (0.196 mW of 10.527 mW); whole design not measured | idle-1 |
+| Hold cells at the SRAM inputs | about 2,000 budgeted | 78 (460 in all), hold at FF +13.3 ps | final-3, signoff-part-4 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; whole design 100% and 99.8% | signoff-part-4, signoff-top-3 |
+| Mutants | 26 of 30, 14 of 20 in control | partition 26 and 18; top 27 and 19 | signoff-part-4, signoff-top-3 |
+
+Paths through the SRAMs, and their power and drop, rest on the kit's
+typical-only SRAM views and the specification's assumed SRAM power, so they
+are estimates.
 
 ## What is closed and what is open
 
-Closed, as far as it was run: the mutant checks of both levels (partition
-26 of 30 over all modules and 18 of 20 in control logic, top 27 of 30 and 19
-of 20), the specification and the interface note
-(`doc/`), both protocol models (`make model`), the RTL of both levels, the
-top-level testbench with its reference model (nine runs, every review case
-that a bench can show), the constraints of both levels in both modes
-(`signoff run --early` passes them), placement of both levels, and the
-partition's clock tree, hold repair and routing with no router violation.
+Closed, as far as it was run:
 
-Open, listed in `signoff/pending` where sign-off judges it:
+- the partition, signed off in both modes at SS, TT and FF (`signoff-part-4`),
+  with its abstract, its timing views for each corner and its GDS;
+- flat timing across both levels at all eight placements, after one
+  rebudget of the partition's ports (the budgets before and after are in the
+  plan, section Port budgets), but for one top input's hold;
+- the scan shift through every chain of both levels, the four-state check of
+  the control outputs, the SLVT share and the floorplan figures of both
+  levels;
+- the specification, the interface note, the review of the plan with a test
+  or run for every case, and both protocol models (`make model`);
+- `make ci` passed in a clean clone of commit d383607 (6 of 6 steps).
 
-- coverage, gate-level simulation, equivalence of the routed netlist,
-  crossings, DRC, LVS, IR drop, power and a whole sign-off run of either
-  level, none of which has run yet;
-- the top's detailed routing and GDS, flat timing across both levels and the
-  rebudget, the idle-power figures, the scan shift simulation and a floorplan
-  check of the top;
-- the top's size, twice its estimate.
+Open, each with its figure and cause in `signoff/pending`:
 
-RTL freeze has not been declared.
+- The top's whole run (`signoff-top-3`) fails one electrical item: the
+  input `acm_valid` meets a gate with no buffer, because the router's repair
+  took out the port buffer that placement gave it. DRC is clean of any rule beyond those that stock blocks break, now that the register file's grid is mended (the earlier M4.W.3 markers of `signoff-top-2`).
+- Flat hold at one top input, `scan_in[9]`, reads -2.0 ps at FF (checks-3).
+  The top's own run reads every top input's hold as met; in the flat session
+  the port delays count from the mean clock arrival over both levels'
+  registers, which lies later.
+- Standard-cell idle power of the whole design has not been measured: its
+  gate-level bench of about 270,000 cells did not finish building in the
+  time (idle-1). The partition's share is 1.86%.
+- `make signoff` therefore fails on the top's level, flat timing and the
+  whole design's idle power. It was not run from a clean checkout in one
+  go. `make` was, in a clean clone of commit 90270fe after its CI run, and
+  rebuilt both levels' routed netlists bit for bit.
+
+Known weaknesses, beside those in the plan (section Known weaknesses):
+
+- The top is 36,703 cells at synthesis against an estimate of 18,000, under
+  the bar of 1.5 times the planned 36,000.
+- The router's repair against crosstalk is off at the top, and neither the
+  flow nor sign-off analyses crosstalk on the wires over the partitions.
+- Sign-off's DRC draws a sample of windows at each level (36 of 150 in the
+  partition, 309 of 1,541 at the top), so a fault inside the partition can
+  first show at the top, as M4.W.3 did in `signoff-top-2`.
+- CI took about 35 to 45 minutes on a loaded machine, against an aim of 20.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: the lock, design, bench and mutant checks of sign-off at both levels, the partition flow through global placement with its own checks and the equivalence check, and sign-off's early checks on both levels. It ends with a count of steps passed and failed. |
-| `make bench` | The nine testbench runs in Verilator. |
+| `make ci` | The landing checks: the lock, design, bench, mutant and coverage checks of sign-off at both levels, the partition flow through global placement with its own checks and the equivalence check, and sign-off's early checks on both levels. It ends with a count of steps passed and failed. |
+| `make` | Both levels to GDS, the partition's views, and the hand-off views gathered in `build/handoff` (GDS, LEF, Liberty, netlists, SPEF, SDC). |
+| `make signoff` | Both levels to GDS from the committed files, the sign-off command on the partition and then the top, and the project's own checks (flat timing, scan shift, four-state run, idle power, SLVT share, floorplan figures). It ends with a count of steps; only SIGNOFF PASS passes a level. |
+| `make bench` | The eleven testbench runs in Verilator. |
 | `make sim-four-state`, `make sim-random` | The same runs in the simulator, in four states and from a random start. |
 | `make model` | The two Murphi models, outside CI. |
 | `make place-part`, `make place-top` | The flow of each level through placement; later stages as the Makefile lists them. |
