@@ -33,7 +33,7 @@ $$($(2)_STAMPS)/taps: FORCE
 $$($(2)_STAMPS)/grid: FORCE
 	$$(call stage_stamp,POWER GRID,flow/$(1)/pdn.tcl,$$($(2)_CONFIG))
 $$($(2)_STAMPS)/placement: FORCE
-	$$(call stage_stamp,PLACEMENT,flow/scan_stitch.tcl,$$($(2)_CONFIG))
+	$$(call stage_stamp,PLACEMENT,$$(wildcard flow/$(1)/global_place_finish.tcl) flow/scan_stitch.tcl,$$($(2)_CONFIG))
 $$($(2)_STAMPS)/clock_tree: FORCE
 	$$(call stage_stamp,CLOCK TREE,$$(or $$(wildcard flow/$(1)/clock_tree_*.tcl),flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl),$$($(2)_CONFIG))
 $$($(2)_STAMPS)/global_route: FORCE

@@ -67,10 +67,11 @@ export PDN_TCL = flow/rideau_sched/pdn.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/rideau_sched/global_place_finish.tcl
 export SCAN_FIRST_CHAIN = 8
 export SCAN_CHAINS = 8
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export INPUT_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # CLOCK TREE
 # One tree a clock from the slow corner's LVT buffers. The partitions are sinks, and the tree is balanced to the
@@ -83,8 +84,9 @@ export CLOCK_TREE_SDC = constraints/rideau_sched_func.sdc
 export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
                     HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export SETUP_SLACK_MARGIN = 0
-# Flat timing read one top input 1 ps short of hold at FF, where the top alone had 10 ps, so repair keeps 15 ps.
-export HOLD_SLACK_MARGIN = 15
+# Flat timing read top inputs 1 to 2 ps short of hold at FF, where the top alone had 9 to 10 ps, because the
+# flat session counts port delays from the clock's mean arrival over both levels. Repair keeps 25 ps.
+export HOLD_SLACK_MARGIN = 25
 
 # GLOBAL ROUTE
 # The router's own repair settings for the top stand in their hook, ahead of global routing.
