@@ -7,8 +7,6 @@ CHECKS_THREADS ?= $(THREADS)
 CHECKS_PART_RESULTS ?= $(BUILD)/flow/results/asap7/sched_part/base
 CHECKS_TOP_RESULTS ?= $(BUILD)/flow/results/asap7/rideau_sched/base
 CHECKS_MACRO_MODELS := models/fakeram_256x64.v models/fakeregfile_64x64.v models/ICGx2_ASAP7_75t_R.v
-CHECKS_VERILATOR := verilator -j $(CHECKS_THREADS) -Wno-fatal -Wno-lint -Wno-style --timing --timescale 1ns/1ps \
-  --x-initial unique --x-assign unique
 
 .PHONY: checks check-scan-part check-scan-top check-xcheck check-idle-power check-idle-power-part \
   check-idle-power-top
@@ -67,8 +65,9 @@ check-xcheck: $(XCHECK_BUILD)/files.f
 # ------------------------------------------------------------------------------
 # IDLE POWER
 # ------------------------------------------------------------------------------
-# The RTL workload run gives the full-load and idle windows. The same run with the partition's netlist in
-# every copy gives the activity, and OpenSTA the power at the typical corner with the routed parasitics.
+# The RTL workload run gives the full-load and idle windows. The same run at gate level gives the activity of
+# partition 0 (with the partition's routed netlist in every copy) or of the whole design (with the top's as
+# well), and OpenSTA the standard cells' power at the typical corner with the routed parasitics.
 # The check must fail with POWER_WINDOWS_LOG=tests/cases/power_windows_no_idle.log, which has no idle window.
 POWER_LIMIT := 15
 POWER_BUILD := $(CHECKS_BUILD)/power
@@ -80,11 +79,10 @@ POWER_LIBERTY = $(foreach threshold,RVT LVT SLVT,$(foreach group,AO OA INVBUF SI
   $(firstword $(sort $(wildcard $(CELL_LIBRARY_DIR)/asap7sc7p5t_$(group)_$(threshold)_TT_nldm_*.lib*))))) \
   $(CELL_LIBRARY_DIR)/fakeram_256x64.lib $(CELL_LIBRARY_DIR)/fakeregfile_64x64.lib
 POWER_BENCH_SOURCES = model/sched_model_pkg.sv tb/rideau_sched_tb.sv $(CHECKS_MACRO_MODELS) $(CELL_MODELS)
-POWER_PART_BENCH := $(POWER_BUILD)/gate_part/Vrideau_sched_tb
-POWER_TOP_BENCH := $(POWER_BUILD)/gate_top/Vrideau_sched_tb
 POWER_WINDOWS_LOG ?= $(POWER_BUILD)/rtl_workload.log
 POWER_CHECK = python3 scripts/idle_power.py --limit $(POWER_LIMIT) --rtl-log $(POWER_WINDOWS_LOG) \
   $(addprefix --liberty ,$(POWER_LIBERTY))
+include tools/power_sim.mk
 
 check-idle-power: check-idle-power-part check-idle-power-top
 
@@ -93,38 +91,24 @@ $(POWER_BUILD)/rtl_workload.log: $(BENCH_BUILD)/obj/Vrideau_sched_tb
 	@mkdir -p $(@D)
 	$< +test=workload +period_ns=1.111 > $@ 2>&1 || { echo "RTL workload run: FAIL, see $@"; exit 1; }
 
-# The runs are made only when the level's netlist is there, so that a missing one fails in the check at once.
-# The partition's bench keeps the top's RTL. The top's has no RTL, and tap cells get empty modules.
-# A netlist can be replaced by an older copy, so the bench follows the sums of its netlists, not their dates.
-define power_gate_bench
-$(1).sums: FORCE
-	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+# The gate-level runs are made only when the level's netlist is there, so that a missing one fails in the
+# check at once. The three runs of a level go side by side.
+POWER_GATE_FILES = $(addprefix $(1)/,workload.log full.saif idle.saif)
+POWER_GATE_ARGUMENTS = --gate-log $(1)/workload.log --activity full=$(1)/full.saif --activity idle=$(1)/idle.saif
 
-$(1): $(1).sums $$(POWER_BENCH_SOURCES) scripts/power_trace.cpp scripts/power_trace.vlt
-	@mkdir -p $$(@D)
-	python3 scripts/physical_cells.py $$(addprefix --netlist ,$(2)) --output $$(@D)/physical_cells.v
-	$$(CHECKS_VERILATOR) $(4) --cc --exe --build --assert --trace --trace-underscore --top-module rideau_sched_tb \
-	  -Mdir $$(@D) scripts/power_trace.vlt $$(POWER_BENCH_SOURCES) $$(@D)/physical_cells.v $(2) $(3) \
-	  $$(abspath scripts/power_trace.cpp) \
-	  > $$(@D)/build.log 2>&1 || { echo "gate-level bench: FAIL, see $$(@D)/build.log"; exit 1; }
-endef
-$(eval $(call power_gate_bench,$(POWER_PART_BENCH),$(POWER_PART_NETLIST),$(filter-out rtl/sched_part.v,$(sort $(wildcard rtl/*.v)))))
-# Verilator 5.046 stops on the whole design's netlist in its localize step (V3Localize, internal error), which
-# -fno-localize leaves out.
-$(eval $(call power_gate_bench,$(POWER_TOP_BENCH),$(POWER_TOP_NETLIST) $(POWER_PART_NETLIST),,-fno-localize))
-
-# Partition 0 of the bench
-check-idle-power-part: $(if $(wildcard $(POWER_PART_NETLIST)),$(POWER_WINDOWS_LOG) $(POWER_PART_BENCH))
+# Partition 0 of the bench, the other seven and the top being RTL
+check-idle-power-part: $(if $(wildcard $(POWER_PART_NETLIST)),$(POWER_WINDOWS_LOG))
+	$(if $(wildcard $(POWER_PART_NETLIST)),@$(MAKE) --no-print-directory -j 3 $(call POWER_GATE_FILES,$(POWER_PART_GATE)))
 	@$(POWER_CHECK) --level sched_part --top sched_part --netlist $(POWER_PART_NETLIST) \
-	  --spef .=$(POWER_PART_SPEF) --sdc constraints/sched_part_func.sdc --gate-bench $(POWER_PART_BENCH) \
-	  --trace-scope TOP.rideau_sched_tb.dut.slice[0].scheduler --build $(POWER_BUILD)/sched_part
+	  --spef .=$(POWER_PART_SPEF) --sdc constraints/sched_part_func.sdc \
+	  $(call POWER_GATE_ARGUMENTS,$(POWER_PART_GATE)) --activity-scope '$(POWER_PART_SCOPE)' \
+	  --build $(POWER_BUILD)/sched_part
 
 # The whole design, with the top's routed netlist and every partition's
-check-idle-power-top: $(if $(wildcard $(POWER_TOP_NETLIST)),$(POWER_WINDOWS_LOG) $(POWER_TOP_BENCH))
+check-idle-power-top: $(if $(wildcard $(POWER_TOP_NETLIST)),$(POWER_WINDOWS_LOG))
+	$(if $(wildcard $(POWER_TOP_NETLIST)),@$(MAKE) --no-print-directory -j 3 $(call POWER_GATE_FILES,$(POWER_TOP_GATE)))
 	@$(POWER_CHECK) --level rideau_sched --top rideau_sched --netlist $(POWER_TOP_NETLIST) \
 	  --netlist $(POWER_PART_NETLIST) --spef .=$(POWER_TOP_SPEF) \
 	  $(foreach partition,0 1 2 3 4 5 6 7,--spef slice[$(partition)].scheduler=$(POWER_PART_SPEF)) \
-	  --sdc constraints/rideau_sched_func.sdc --gate-bench $(POWER_TOP_BENCH) \
-	  --trace-scope TOP.rideau_sched_tb.dut --trace-child 'slice\[[0-7]\]\.scheduler' --build $(POWER_BUILD)/rideau_sched
+	  --sdc constraints/rideau_sched_func.sdc $(call POWER_GATE_ARGUMENTS,$(POWER_TOP_GATE)) \
+	  --activity-scope '$(POWER_TOP_SCOPE)' --build $(POWER_BUILD)/rideau_sched

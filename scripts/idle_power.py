@@ -77,6 +77,23 @@ def annotation(level, lines, path):
     return 1 - counts["unannotated"] / sum(counts.values())
 
 
+def activity_duration(level, path):
+    """Length of a SAIF file's run in picoseconds."""
+    units = {"fs": 1e-3, "ps": 1.0, "ns": 1e3, "us": 1e6}
+    scale = None
+    duration = None
+    for line in read_lines(level, path, "activity file")[:40]:
+        match = re.fullmatch(r"\(TIMESCALE\s+(\d+)\s*(fs|ps|ns|us)\)", line.strip())
+        if match:
+            scale = int(match.group(1)) * units[match.group(2)]
+        match = re.fullmatch(r"\(DURATION\s+(\d+)\)", line.strip())
+        if match:
+            duration = int(match.group(1))
+    if scale is None or duration is None:
+        fail(level, f"{path} gives no timescale or duration")
+    return duration * scale
+
+
 def main():
     parser = argparse.ArgumentParser(description="Idle share of standard-cell power from the workload run")
     parser.add_argument("--level", required=True, help="name in the result line")
@@ -86,10 +103,10 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--rtl-log", required=True, help="RTL workload run that gives the windows")
-    parser.add_argument("--gate-bench", required=True, help="testbench built with the level's netlist")
-    parser.add_argument("--trace-scope", required=True, help="the level's instance in the bench, from TOP")
-    parser.add_argument("--trace-child", help="pattern of the partition instances below the level, traced too")
-    parser.add_argument("--child-module", default="sched_part", help="module of those instances")
+    parser.add_argument("--gate-log", required=True, help="the same run with the level's netlist")
+    parser.add_argument("--activity", action="append", required=True,
+                        help="WINDOW=FILE, the SAIF of the gate-level run over the full or idle window")
+    parser.add_argument("--activity-scope", required=True, help="the level's instance in the SAIF files")
     parser.add_argument("--limit", type=float, required=True, help="idle share limit in percent")
     parser.add_argument("--build", required=True)
     parser.add_argument("--sta", default="sta")
@@ -97,7 +114,10 @@ def main():
 
     level = arguments.level
     start = time.time()
-    for path in arguments.netlist + arguments.liberty + [arguments.sdc, arguments.gate_bench]:
+    activity = dict(item.partition("=")[::2] for item in arguments.activity)
+    if sorted(activity) != ["full", "idle"]:
+        fail(level, f"activity given for {sorted(activity)}, not for the full and idle windows")
+    for path in arguments.netlist + arguments.liberty + [arguments.sdc, arguments.gate_log] + list(activity.values()):
         if not os.path.isfile(path):
             fail(level, f"not available: {path} is missing")
     spef_pairs = []
@@ -111,37 +131,29 @@ def main():
     os.makedirs(arguments.build, exist_ok=True)
 
     # WINDOWS
-    # The gate-level run must see the same windows as the RTL run, since the bench is cycle-based.
+    # The gate-level run must pass and see the same windows as the RTL run, since the bench is cycle-based,
+    # and each activity file must span its window.
     windows = bench_windows(level, arguments.rtl_log)
-    picoseconds = {name: int(round(value * 1000)) for name, value in windows.items()}
-    vcd = os.path.join(arguments.build, "workload.vcd")
-    gate_log = os.path.join(arguments.build, "gate_workload.log")
-    if os.path.exists(vcd):
-        os.remove(vcd)
-    command = [arguments.gate_bench, "+test=workload", "+period_ns=1.111", f"+trace_file={vcd}",
-               f"+trace_scope={arguments.trace_scope}", f"+trace_levels={2 if arguments.trace_child else 1}",
-               f"+trace_windows={picoseconds['full_start_ns']}:{picoseconds['full_end_ns']},"
-               f"{picoseconds['idle_start_ns']}:{picoseconds['idle_end_ns']}"]
-    with open(gate_log, "w") as log:
-        code = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
-    if code != 0:
-        fail(level, f"the gate-level workload run exited with {code}, see {gate_log}")
-    gate_windows = bench_windows(level, gate_log)
+    gate_windows = bench_windows(level, arguments.gate_log)
     for name in WINDOW_FIGURES:
         if abs(gate_windows[name] - windows[name]) > WINDOW_TOLERANCE_NS:
             fail(level, f"{name} is {gate_windows[name]} at gate level against {windows[name]} in RTL")
+    for window in ("full", "idle"):
+        length = 1000 * (windows[f"{window}_end_ns"] - windows[f"{window}_start_ns"])
+        spanned = activity_duration(level, activity[window])
+        if abs(spanned - length) > 1000 * WINDOW_TOLERANCE_NS:
+            fail(level, f"{activity[window]} spans {spanned:.0f} ps against a {window} window of {length:.0f} ps")
 
-    window_files = {name: os.path.join(arguments.build, f"{name}.vcd") for name in ("full", "idle")}
-    split = subprocess.run(["python3", os.path.join(os.path.dirname(__file__), "vcd_windows.py"), "--vcd", vcd,
-                            "--scope", arguments.trace_scope, "--name", arguments.top,
-                            "--window", f"{picoseconds['full_start_ns']}:{picoseconds['full_end_ns']}:{window_files['full']}",
-                            "--window", f"{picoseconds['idle_start_ns']}:{picoseconds['idle_end_ns']}:{window_files['idle']}"]
-                           + [item for netlist in arguments.netlist for item in ("--netlist", netlist)]
-                           + (["--child", arguments.trace_child, "--child-module", arguments.child_module]
-                              if arguments.trace_child else []),
-                           capture_output=True, text=True)
-    if split.returncode != 0:
-        fail(level, f"the VCD could not be cut into windows: {split.stdout.strip()} {split.stderr.strip()}")
+    # NAMES
+    # The simulator's SAIF escapes '.' and '$' inside names, and OpenSTA then reads the backslash as part of
+    # the name, so that every register's pins (named after the RTL's registers) go unannotated. Escaped
+    # brackets stay, since OpenSTA reads those.
+    readable = {}
+    for window in ("full", "idle"):
+        readable[window] = os.path.join(arguments.build, f"{window}.saif")
+        with open(activity[window]) as source, open(readable[window], "w") as target:
+            for line in source:
+                target.write(line.replace("\\$", "$").replace("\\.", "."))
 
     # POWER
     sta_log = os.path.join(arguments.build, "power.log")
@@ -151,8 +163,8 @@ def main():
                        POWER_TOP=arguments.top,
                        POWER_SDC=arguments.sdc,
                        POWER_SPEF=" ".join(spef_pairs),
-                       POWER_SCOPE=arguments.top,
-                       POWER_VCDS=f"full {window_files['full']} idle {window_files['idle']}")
+                       POWER_SCOPE=arguments.activity_scope,
+                       POWER_ACTIVITY=f"full {os.path.abspath(readable['full'])} idle {os.path.abspath(readable['idle'])}")
     script = os.path.join(os.path.dirname(__file__), "idle_power.tcl")
     with open(sta_log, "w") as log:
         code = subprocess.run([arguments.sta, "-no_splash", "-threads", "1", "-exit", script], env=environment,

@@ -18,8 +18,8 @@ foreach {instance spef} $::env(POWER_SPEF) {
 }
 
 # WINDOWS
-foreach {window vcd} $::env(POWER_VCDS) {
-  read_vcd -scope $::env(POWER_SCOPE) $vcd
+foreach {window activity} $::env(POWER_ACTIVITY) {
+  read_saif -scope $::env(POWER_SCOPE) $activity
   puts "POWER WINDOW $window"
   report_activity_annotation
   report_power -digits 6
