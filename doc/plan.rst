@@ -1667,3 +1667,19 @@ Known weaknesses
   period (see Before and after). They meet timing with the rebudget.
 * The scan check of the top cannot tell in which order the eight copies are
   threaded, since their shift models are alike.
+* Nine of sign-off's sampled mutants survive the bench, because no input at
+  the ports can tell them apart from the design:
+
+  - equal in behaviour: ``!view_empty`` left out of the queue engine's link
+    start (an empty queue is never unlinked), the head write mask held on
+    (an enqueue then writes back the head that it has just read), and
+    ``~pready`` left out of the APB slave's access term (the acknowledge is
+    still high in that cycle);
+  - unreachable: step 3 of the refill rotation (it runs only when every list
+    is empty) and step 2 of the spill rotation (every list is open while a
+    spill is wanted);
+  - a choice among equal free lists: ``spill_choice[1]`` held at 0;
+  - power only: the quiet count's reset value one lower, the pool's idle
+    flag ignoring a pending fill, and a partition clock gate's test enable
+    held at 1. The idle-power check sees the last of these as power, not as
+    a fault.

@@ -1977,6 +1977,13 @@ module rideau_sched_tb;
     begin_subtest("registers_reset_values");
     reset_both(RESET_CYCLES, APB_RESET_CYCLES);
     wait_ready();
+
+    // every partition asleep soon after reset
+    wait_cycles(64);
+    read_status(value);
+    if (value[7:0] != 0)
+      fail($sformatf("STATUS shows partitions %b awake after the reset with nothing to do", value[7:0]));
+
     read_id();
     address_list = '{ADDR_ID, ADDR_CTRL, ADDR_COMMIT_COUNT, ADDR_OCC_CAP, ADDR_BURST};
     for (int c = 0; c < MAX_CLASSES; c++)
