@@ -31,6 +31,13 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# CLOCK GATES
+# A level that names a gate cell gets a gate for each group of registers that share an enable. Its test enable
+# is tied low here, and the flow puts it on scan_en.
+if {[info exists ::env(SYNTH_CLOCK_GATE)]} {
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+}
+
 # SYNTHESIS
 synthesize -effort $::env(SYNTH_EFFORT) -stages $results/1_2_stages
 write_netlist $results/1_2_yosys.v
