@@ -25,7 +25,7 @@ define level_stages
 $$($(2)_STAMPS)/synthesis: FORCE
 	$$(call stage_stamp,DESIGN|LIBRARIES|SYNTHESIS,$$($(2)_RTL) $$($(2)_SYNTHESIS_INPUTS) $$($(2)_TOOL_FILES),$$($(2)_CONFIG))
 $$($(2)_STAMPS)/floorplan: FORCE
-	$$(call stage_stamp,FLOORPLAN,flow/$(1)/pins.tcl flow/scan_swap.tcl,$$($(2)_CONFIG))
+	$$(call stage_stamp,FLOORPLAN,flow/$(1)/pins.tcl $$(wildcard flow/$(1)/floorplan_finish.tcl) flow/scan_swap.tcl,$$($(2)_CONFIG))
 $$($(2)_STAMPS)/macros: FORCE
 	$$(call stage_stamp,MACRO PLACEMENT,flow/$(1)/macro_place.tcl flow/$(1)/pins.tcl,$$($(2)_CONFIG))
 $$($(2)_STAMPS)/taps: FORCE

@@ -25,7 +25,10 @@ export DONT_USE_CELLS
 export VERILOG_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
 export SDC_FILE = constraints/rideau_sched_func.sdc
 export SYNTH_BLACKBOXES = sched_part
-export SYNTH_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+export SYNTH_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
+# Registers that share an enable get a clock gate, so that the top's tables and pipeline stages hold still while
+# the design idles. The whole design's idle share was 17.9% with every top register on the free clock.
+export SYNTH_CLOCK_GATE = ICGx2_ASAP7_75t_R
 export SYNTH_EFFORT = high
 export SYNTH_LEAK_PRICE = 0.3
 export ADDER_MAP_FILE =
@@ -49,7 +52,7 @@ export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
-export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export POST_FLOORPLAN_TCL = flow/rideau_sched/floorplan_finish.tcl
 
 # MACRO PLACEMENT
 export MACRO_PLACEMENT_TCL = flow/rideau_sched/macro_place.tcl
@@ -72,6 +75,7 @@ export SCAN_FIRST_CHAIN = 8
 export SCAN_CHAINS = 8
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export INPUT_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_INPUT_BUFFER = HB2xp67_ASAP7_75t_L
 
 # CLOCK TREE
 # One tree a clock from the slow corner's LVT buffers. The partitions are sinks, and the tree is balanced to the
