@@ -117,7 +117,7 @@ stalls without loss, and low where only margin is at stake.
      - The drop limit is split 0.3% in the partition and 2.7% in the top.
        Bumps are modelled as pads on the M9 straps, a column over each strip.
      - Static IR at both levels with 3 mW and 2 mW at the SRAMs and the workload's cell power: 0.22% in the
-       partition (1.53 mV, ``signoff-part-4``) and 2.05% at the top (14.4 mV, ``signoff-top-3``), fed at 90
+       partition (1.53 mV, ``signoff-part-4``) and 2.05% at the top (14.3 mV, ``signoff-top-5``), fed at 90
        bumps a rail, 810 points a rail on the M9 straps
    * - DR-13
      - SRAM inputs need about 55 ps of hold at the fast corner. About 1,900

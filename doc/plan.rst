@@ -1083,6 +1083,17 @@ took its slew to 84 ps at the typical corner, over the kit's 60 ps. The
 top's tree is balanced to the partitions' insertion delay read from their
 views.
 
+The top's registers that share an enable sit behind clock gates that
+synthesis puts in (979 ICGx2 gates for 9,340 of the 10,114 registers), so
+that the tables, the spine FIFOs and the pipeline stages take no clock edge
+while they hold. Synthesis ties each gate's test enable low, and a hook after
+the floorplan puts it on ``scan_en``, so the gates are open in shift mode.
+Without them the top took every edge while the design idled, and the whole
+design's idle share was 17.9% (run checks-4); with them it is 6.4%
+(checks-5). The first flop of a top chain can sit behind a gate, so each scan
+input takes a delay cell as its port buffer, to hold the hold time that the
+flat session reads from the mean clock arrival.
+
 Scan
 ----
 
@@ -1568,9 +1579,9 @@ the interface requires: the shadow and active tables with their reset values
 the spine. Cutting the spine FIFOs from 8 to 6 entries, the measured credit
 round trip, and dropping duplicated credit values brought it to 37,410 cells
 and 10,114 registers at synthesis. Each flop costs about three cells here (the
-flop, an inverter that keeps its polarity and an enable mux), so gating the
-clocks of the FIFO entries and table rows by their write enables is the next
-step toward the estimate.
+flop, an inverter that keeps its polarity and an enable mux). With the
+enables turned into clock gates in synthesis the muxes went, and the top came
+to 22,623 cells (run signoff-top-5), 1.26 times the estimate.
 
 Timing margins at the slow corner, before flat timing:
 
@@ -1657,7 +1668,7 @@ Known weaknesses
   ``ready_gw`` is a registered view. The answer is then empty and its credit
   returns. With one backlogged beam on a gateway, about three grants in four
   come back empty.
-* The top's size is 2.2 times its estimate, and its spine is nearly full at
+* The top's size is 1.26 times its estimate, and its spine is nearly full at
   placement.
 * The router's own repair against crosstalk is turned off at the top, since
   it added 15,470 buffers that no limit asks for. Crosstalk on the top's

@@ -12,38 +12,40 @@ vertical spine, and a top level, `rideau_sched`.
 
 ![Top level rideau_sched, routed: eight partitions in four mirrored pairs along the spine, placement density shown](doc/images/rideau_sched.png)
 
-**Status: the partition is signed off; the whole design is not yet.** Both
-levels have been taken from RTL to GDS. The partition passed a whole sign-off
-run in both modes (SIGNOFF PASS, run `signoff-part-4`). The top passed every check of its whole run but one electrical item, a missing buffer at the input `acm_valid` (SIGNOFF FAIL, run `signoff-top-3`). Flat
-timing across both levels passes at all eight placements but for one top
-input's hold. Each figure below names the run that made it; the runs are
+**Status: both levels are signed off.** The partition passed a whole
+sign-off run in both modes (SIGNOFF PASS, run `signoff-part-4`), and so did
+the top with its eight placed copies (SIGNOFF PASS, run `signoff-top-5`).
+Flat timing across both levels meets setup and hold at all eight placements,
+and the project's own checks pass, the whole design's idle power among them
+(`checks-5`). Each figure below names the run that made it; the runs are
 recorded in `runs/`, where `runs.csv` gives the commit of each run's RTL.
 The RTL is frozen at commit 0b6518a. The layout figures come from the
-layouts built from commit 4dcfd8b (`final-4`, `top-route-3`), apart from the
-idle power (`final-3`); the bench figures come from the frozen RTL.
+layouts that `make` builds from commit 5215e47 (`final-4` for the partition,
+whose files have not changed since commit 4dcfd8b, and `top-route-5`); the
+bench figures come from the frozen RTL.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Partition timing, SS 0.63 V 100 C | 1.111 ns | setup +29.8 ps at SS, hold +13.3 ps at FF, both modes, extracted | signoff-part-4 |
-| Top timing, SS | 1.111 ns | setup +109.1 ps at SS, hold +8.7 ps at FF, both modes, extracted, partitions by their views | signoff-top-3 |
-| Flat setup and hold, eight placements, one constraint set | met | setup +22.3 ps inside the partitions, +174.2 ps into them, +277.6 ps out of them, +101.5 ps in the top; hold +14.4, +72.9 and +34.9 ps, and -2.0 ps at one top input (`scan_in[9]`, see Open) | checks-3 |
-| Egress, four ports, every partition backlogged | at least 3,960 per 1,000 cycles | 4,000 (contiguous map and the DR-3 map) | bench `workload`, signoff-part-4 |
-| Ingress, mixed beams | at least 990 per 1,000 cycles | 1,000 | bench `workload`, signoff-part-4 |
+| Top timing, SS | 1.111 ns | setup +42.4 ps at SS, hold +15.2 ps at FF, both modes, extracted, partitions by their views | signoff-top-5 |
+| Flat setup and hold, eight placements, one constraint set | met | setup +22.3 ps inside the partitions, +158.3 ps into them, +287.0 ps out of them, +34.9 ps in the top; hold +14.4, +77.5, +36.2 and +5.4 ps | checks-5 |
+| Egress, four ports, every partition backlogged | at least 3,960 per 1,000 cycles | 4,000 (contiguous map and the DR-3 map) | bench `workload`, signoff-top-5 |
+| Ingress, mixed beams | at least 990 per 1,000 cycles | 1,000 | bench `workload`, signoff-top-5 |
 | Commit, strobe to active registers | at most 5 cycles, same cycle everywhere | 4 cycles, same cycle (RTL assertion and bench) | bench `commit` |
 | Partition decision to gateway port | at most 6 cycles, fixed | 6 cycles, fixed | bench, every run |
 | Partition enqueue rate from the free lists | 1 every 2 cycles | 499 per 1,000 cycles | bench `queues` |
 | Partition size | 26,000 cells (estimate) | 25,538 at synthesis, 7 class queues per beam | signoff-part-4 |
-| Top size | 18,000 cells (estimate) | 36,703 at synthesis (240,918 with the eight partitions) | signoff-top-3 |
-| SLVT share | at most 25% of cells | partition 6.5%, top 0.7%, whole design 5.5% | checks-3 |
-| Partition outline | 1.5:1, ports on the long edge, 52% start | 94.878 x 142.56 um, every port on the east edge, 52% at synthesis, 56.9% routed | checks-3 |
-| Top channels | plain, at most 12 um | 8.64 to 10.8 um, no cell in them | checks-3 |
-| Static IR drop, 3 mW and 2 mW per SRAM | 0.3% partition, 2.7% top | partition 0.22%; top 2.05% at 90 bumps a rail | signoff-part-4, signoff-top-3 |
-| Standard-cell idle power | at most 15% of full load | partition 1.86% (0.196 mW of 10.527 mW); whole design not measured | idle-1 |
+| Top size | 18,000 cells (estimate) | 22,623 at synthesis with 979 clock gates (226,927 with the eight partitions) | signoff-top-5 |
+| SLVT share | at most 25% of cells | partition 6.5%, top 0.4%, whole design 5.6% | checks-5 |
+| Partition outline | 1.5:1, ports on the long edge, 52% start | 94.878 x 142.56 um, every port on the east edge, 52% at synthesis, 56.9% routed | checks-4 |
+| Top channels | plain, at most 12 um | 8.64 to 10.8 um, no cell in them | checks-5 |
+| Static IR drop, 3 mW and 2 mW per SRAM | 0.3% partition, 2.7% top | partition 0.22%; top 2.05% at 90 bumps a rail | signoff-part-4, signoff-top-5 |
+| Standard-cell idle power | at most 15% of full load | partition 2.18% (0.210 of 9.620 mW); whole design 6.37% (5.587 of 87.730 mW) | checks-4, checks-5 |
 | Hold cells at the SRAM inputs | about 2,000 budgeted | 78 (460 in all), hold at FF +13.3 ps | final-3, signoff-part-4 |
-| Coverage | 90% of lines and branches | partition 100% and 100%; whole design 100% and 99.8% | signoff-part-4, signoff-top-3 |
-| Mutants | 26 of 30, 14 of 20 in control | partition 26 and 18; top 27 and 19 | signoff-part-4, signoff-top-3 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; whole design 100% and 99.8% | signoff-part-4, signoff-top-5 |
+| Mutants | 26 of 30, 14 of 20 in control | partition 26 and 18; top 27 and 20 | signoff-part-4, signoff-top-5 |
 
 Paths through the SRAMs, and their power and drop, rest on the kit's
 typical-only SRAM views and the specification's assumed SRAM power, so they
@@ -55,43 +57,43 @@ Closed, as far as it was run:
 
 - the partition, signed off in both modes at SS, TT and FF (`signoff-part-4`),
   with its abstract, its timing views for each corner and its GDS;
+- the top, signed off in both modes (`signoff-top-5`), with its GDS, the
+  partitions' power in its IR run and DRC clean of any rule beyond those that
+  stock blocks break;
 - flat timing across both levels at all eight placements, after one
   rebudget of the partition's ports (the budgets before and after are in the
-  plan, section Port budgets), but for one top input's hold;
+  plan, section Port budgets);
+- standard-cell idle power of partition 0 and of the whole design, from
+  gate-level runs of the workload in the simulator;
 - the scan shift through every chain of both levels, the four-state check of
   the control outputs, the SLVT share and the floorplan figures of both
   levels;
 - the specification, the interface note, the review of the plan with a test
   or run for every case, and both protocol models (`make model`);
-- `make ci` passed in a clean clone of commit d383607 (6 of 6 steps).
+- `make ci` passed in a clean clone of commit 5215e47 (6 of 6 steps).
 
-Open, each with its figure and cause in `signoff/pending`:
+Nothing stands on the pending list. Not run:
 
-- The top's whole run (`signoff-top-3`) fails one electrical item: the
-  input `acm_valid` meets a gate with no buffer, because the router's repair
-  took out the port buffer that placement gave it. DRC is clean of any rule beyond those that stock blocks break, now that the register file's grid is mended (the earlier M4.W.3 markers of `signoff-top-2`).
-- Flat hold at one top input, `scan_in[9]`, reads -2.0 ps at FF (checks-3).
-  The top's own run reads every top input's hold as met; in the flat session
-  the port delays count from the mean clock arrival over both levels'
-  registers, which lies later.
-- Standard-cell idle power of the whole design has not been measured: its
-  gate-level bench of about 270,000 cells did not finish building in the
-  time (idle-1). The partition's share is 1.86%.
-- `make signoff` therefore fails on the top's level, flat timing and the
-  whole design's idle power. It was not run from a clean checkout in one
-  go. `make` was, in a clean clone of commit 90270fe after its CI run, and
-  rebuilt both levels' routed netlists bit for bit.
+- `make signoff` from a clean checkout in one go. Each of its steps was run
+  on the layouts that `make` builds from the committed files (the runs
+  above), and `make` rebuilt both levels' routed netlists bit for bit in a
+  clean clone of commit 90270fe, before the top's clock gates.
+- Each partition's own checks on the frozen partition were not repeated
+  after `checks-4` (idle power) and `checks-3` (scan shift).
 
 Known weaknesses, beside those in the plan (section Known weaknesses):
 
-- The top is 36,703 cells at synthesis against an estimate of 18,000, under
-  the bar of 1.5 times the planned 36,000.
+- The top is 22,623 cells at synthesis against an estimate of 18,000.
 - The router's repair against crosstalk is off at the top, and neither the
   flow nor sign-off analyses crosstalk on the wires over the partitions.
 - Sign-off's DRC draws a sample of windows at each level (36 of 150 in the
   partition, 309 of 1,541 at the top), so a fault inside the partition can
   first show at the top, as M4.W.3 did in `signoff-top-2`.
+- The top's hold at `scan_in[9]` keeps 5.4 ps in flat timing, the least of
+  any class.
 - CI took about 35 to 45 minutes on a loaded machine, against an aim of 20.
+- The whole design's idle-power check takes about 45 minutes, most of it in
+  the two power reports.
 
 ## Using the repository
 
