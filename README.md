@@ -76,8 +76,9 @@ Nothing stands on the pending list. Not run:
 
 - `make signoff` from a clean checkout in one go. Each of its steps was run
   on the layouts that `make` builds from the committed files (the runs
-  above), and `make` rebuilt both levels' routed netlists bit for bit in a
-  clean clone of commit 90270fe, before the top's clock gates.
+  above). `make THREADS=8`, in a clean clone of commit 60eea80 after its CI
+  run, rebuilt both levels' synthesized and routed netlists and their SPEF
+  bit for bit in 14 minutes.
 - Each partition's own checks on the frozen partition were not repeated
   after `checks-4` (idle power) and `checks-3` (scan shift).
 
