@@ -1090,9 +1090,9 @@ while they hold. Synthesis ties each gate's test enable low, and a hook after
 the floorplan puts it on ``scan_en``, so the gates are open in shift mode.
 Without them the top took every edge while the design idled, and the whole
 design's idle share was 17.9% (run checks-4); with them it is 6.4%
-(checks-5). The first flop of a top chain can sit behind a gate, so each scan
-input takes a delay cell as its port buffer, to hold the hold time that the
-flat session reads from the mean clock arrival.
+(checks-5). The first flop of a top chain can sit behind a gate, where it is
+clocked later than the mean arrival that the port delays count from, so each
+scan input takes a delay cell as its port buffer to keep its hold.
 
 Scan
 ----
