@@ -70,7 +70,7 @@ Closed, as far as it was run:
   levels;
 - the specification, the interface note, the review of the plan with a test
   or run for every case, and both protocol models (`make model`);
-- `make ci` passed in a clean clone of commit 5215e47 (6 of 6 steps).
+- `make ci` passed in clean clones of commits 5215e47 and 84bb17f (6 of 6 steps, about 33 minutes).
 
 Nothing stands on the pending list. Not run:
 
