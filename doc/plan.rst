@@ -1643,6 +1643,9 @@ Beside sign-off, the project's own checks (``make signoff``) are:
 * standard-cell idle power as a share of full load, for partition 0 and for
   the whole design, from a gate-level run of the workload's two windows;
 * the SLVT share of both levels and of the whole design;
+* the partition's timing views, each of which must give every output pin a
+  shorter clock-to-output than the next slower corner, because a view
+  written with the slow corner loaded would hide hold misses at the top;
 * the floorplan figures of both levels (outline, utilization, channels, pin
   sides, macro orientation, scan chains, routing layers).
 

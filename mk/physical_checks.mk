@@ -15,11 +15,11 @@ define require
 	@for file in $(1); do test -f $$file || { echo "FAIL  missing input $$file"; exit 1; }; done
 endef
 
-.PHONY: physical-checks flat-timing slvt-share floorplan-part-final floorplan-top
+.PHONY: physical-checks flat-timing slvt-share floorplan-part-final floorplan-top view-corners
 
 # Every check in turn, on after a failure. Targets of this file are called through the makefile that includes it.
 physical-checks:
-	@failed=0; for check in flat-timing slvt-share floorplan-part-final floorplan-top; do \
+	@failed=0; for check in flat-timing slvt-share floorplan-part-final floorplan-top view-corners; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { failed=$$((failed + 1)); echo "$$check: FAIL"; }; \
 	done; test $$failed -eq 0
 
@@ -96,3 +96,16 @@ floorplan-top:
 	@mkdir -p $(PHYSICAL_CHECKS)
 	$(TOP_ORFS) LOG_DIR=$(abspath $(PHYSICAL_CHECKS)) run RUN_SCRIPT=$(abspath flow/checks/floorplan_top.tcl) \
 	  RUN_LOG_NAME_STEM=floorplan_rideau_sched CHECK_ODB=$(abspath $(TOP_RESULTS)/$(CHECK_TOP_STAGE).odb)
+
+# ------------------------------------------------------------------------------
+# PARTITION VIEWS BY CORNER
+# ------------------------------------------------------------------------------
+# Each timing view must carry its own corner's clock-to-output, since the top's hold across the boundary is read
+# from the fast one. The check must fail with VIEW_CHECK_FAST set to the slow view.
+VIEW_CHECK_SLOW ?= $(PART_VIEWS)/sched_part_slow.lib
+VIEW_CHECK_TYPICAL ?= $(PART_VIEWS)/sched_part_typical.lib
+VIEW_CHECK_FAST ?= $(PART_VIEWS)/sched_part_fast.lib
+
+view-corners:
+	$(call require,$(VIEW_CHECK_SLOW) $(VIEW_CHECK_TYPICAL) $(VIEW_CHECK_FAST))
+	tclsh flow/checks/view_corners.tcl clk $(VIEW_CHECK_SLOW) $(VIEW_CHECK_TYPICAL) $(VIEW_CHECK_FAST)
