@@ -18,7 +18,7 @@ signoff:
 	  if $(MAKE) --no-print-directory signoff-step-$$step > $(SIGNOFF_OUT)/steps/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "$$step: pass"; \
 	  else failed=$$((failed + 1)); echo "$$step: FAIL"; fi; \
-	  grep -E '^SIGNOFF |^(PASS|FAIL)\b|: (PASS|FAIL)' $(SIGNOFF_OUT)/steps/$$step.log | tail -20; \
+	  grep -E '^SIGNOFF |^(PASS|FAIL)  |^[A-Z][A-Z ]+ (PASS|FAIL) |: all passed|^(FAIL|fail) ' $(SIGNOFF_OUT)/steps/$$step.log | tail -24; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 

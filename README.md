@@ -12,17 +12,17 @@ vertical spine, and a top level, `rideau_sched`.
 
 ![Top level rideau_sched, routed: eight partitions in four mirrored pairs along the spine, placement density shown](doc/images/rideau_sched.png)
 
-**Status: both levels are signed off.** The partition passed a whole
-sign-off run in both modes (SIGNOFF PASS, run `signoff-part-4`), and so did
-the top with its eight placed copies (SIGNOFF PASS, run `signoff-top-5`).
-Flat timing across both levels meets setup and hold at all eight placements,
-and the project's own checks pass, the whole design's idle power among them
-(`checks-5`). Each figure below names the run that made it; the runs are
-recorded in `runs/`, where `runs.csv` gives the commit of each run's RTL.
-The RTL is frozen at commit 0b6518a. The layout figures come from the
-layouts that `make` builds from commit 5215e47 (`final-4` for the partition,
-whose files have not changed since commit 4dcfd8b, and `top-route-5`); the
-bench figures come from the frozen RTL.
+**Status: both levels are signed off.** `make signoff`, in a clean clone of
+commit 042ff8b, rebuilt both levels from the RTL to GDS and passed all 12 of
+its steps in 2 hours 47 minutes (run `signoff-full-1`): SIGNOFF PASS for the
+partition in both modes, SIGNOFF PASS for the top with its eight placed
+copies, flat timing at all eight placements, and every own check, the idle
+power of a partition and of the whole design among them. The layouts that it
+built are those of `final-4` (partition) and `top-route-5` (top), netlists,
+SPEF and views alike, byte for byte, so the figures below, each of which names
+the run that made it, hold for commit 042ff8b. The runs are recorded in
+`runs/`, where `runs.csv` gives the commit of each run's RTL. The RTL is
+frozen at commit 0b6518a.
 
 ## Targets and results
 
@@ -70,17 +70,10 @@ Closed, as far as it was run:
   levels;
 - the specification, the interface note, the review of the plan with a test
   or run for every case, and both protocol models (`make model`);
+- `make signoff` from a clean checkout, in one go (`signoff-full-1`);
 - `make ci` passed in clean clones of commits 5215e47 and 84bb17f (6 of 6 steps, about 33 minutes).
 
-Nothing stands on the pending list. Not run:
-
-- `make signoff` from a clean checkout in one go. Each of its steps was run
-  on the layouts that `make` builds from the committed files (the runs
-  above). `make THREADS=8`, in a clean clone of commit 60eea80 after its CI
-  run, rebuilt both levels' synthesized and routed netlists and their SPEF
-  bit for bit in 14 minutes.
-- Each partition's own checks on the frozen partition were not repeated
-  after `checks-4` (idle power) and `checks-3` (scan shift).
+Nothing stands on the pending list.
 
 Known weaknesses, beside those in the plan (section Known weaknesses):
 
