@@ -1368,6 +1368,7 @@ module rideau_sched_tb;
   // LONE BEAMS AND ELIGIBILITY
   localparam int LONE_CREDITS = 2;
   localparam int LONE_WINDOW  = 1200;
+  localparam int RATE_WINDOW  = 1200;
 
   longint lone_rate_clear[NUM_GATEWAYS];
 
@@ -1549,6 +1550,37 @@ module rideau_sched_tb;
       end
       apb_write_ok(addr_efficiency(0), FULL_EFFICIENCY);
       commit_known();
+      wait_drained();
+    end
+    end_subtest();
+
+    // A capacity just above 128 bytes a tick, with open ports, binds a lone
+    // backlogged beam from below as well as from above, so that the top bit
+    // of K_b shows in its rate.
+    begin_subtest("shaping_rate_just_above_128_bytes");
+    begin
+      longint capacity;
+      longint start_bytes;
+      longint sent_bytes;
+      longint least_bytes;
+      apb_write_ok(addr_rate(0), 16'h8100);
+      commit_known();
+      open_gateways();
+      capacity = registers.capacity_active(0);
+      if (capacity < 'h80000 || capacity >= 'h88000)
+        fail($sformatf("beam 0 has capacity %h, not just above 128 bytes a tick", capacity));
+      for (int i = 0; i < 90; i++)
+        send(0, 0, 1500, 1);
+      wait_cycles(400);
+      start_bytes = model.beams[0].bytes_sent;
+      wait_cycles(RATE_WINDOW);
+      sent_bytes = model.beams[0].bytes_sent - start_bytes;
+      least_bytes = capacity * (RATE_WINDOW / 2) / 4096 - 2 * 1500;
+      $display("beam 0 sent %0d bytes in %0d cycles at capacity %h, at least %0d expected",
+               sent_bytes, RATE_WINDOW, capacity, least_bytes);
+      if (sent_bytes < least_bytes)
+        fail($sformatf("beam 0 sent %0d bytes in %0d cycles, below its capacity's %0d",
+                       sent_bytes, RATE_WINDOW, least_bytes));
       wait_drained();
     end
     end_subtest();
@@ -2567,7 +2599,7 @@ module rideau_sched_tb;
         traffic_off();
         wait_drained();
         for (int c = 0; c < MAX_CLASSES; c++)
-          weights[c] = c == phase ? 256 : 1024;
+          weights[c] = c == phase ? 256 : 1536;
         program_weights(weights);
         commit_known();
         random_fixed_class = phase;
@@ -2776,11 +2808,17 @@ module rideau_sched_tb;
     check_order_kept(probes, "every partition and gateway");
     end_subtest();
 
-    // Hold flags at and around the cap in every partition, at two caps.
+    // Hold flags at and around the cap in every partition. At caps of 128
+    // and 64, every beam of partition 0 stops one short of its hold level in
+    // one step and at it in the other. At a cap of 256 every beam of every
+    // partition, half of them in each step, reaches a hold level of 224,
+    // where the sum against the cap carries into its ninth bit.
     begin_subtest("partitions_hold_levels");
-    for (int step = 0; step < 2; step++) begin
-      if (step == 1) begin
-        apb_write_ok(ADDR_OCC_CAP, 64);
+    for (int step = 0; step < 4; step++) begin
+      int caps[4] = '{128, 64, 256, 256};
+      int offset = caps[step] - 128;
+      if (step > 0 && caps[step] != caps[step - 1]) begin
+        apb_write_ok(ADDR_OCC_CAP, caps[step]);
         commit_known();
       end
       exhaust_credits(0, 0);
@@ -2788,9 +2826,21 @@ module rideau_sched_tb;
       exhaust_credits(2, 32);
       exhaust_credits(3, 48);
       for (int p = 0; p < NUM_PARTITIONS; p++)
-        for (int k = 0; k < 3; k++)
-          for (int i = 0; i < counts[k] - (step == 1 ? 64 : 0); i++)
-            send(8 * p + 1 + k, random_below(MAX_CLASSES), random_range(64, 1500), 1);
+        if (step >= 2) begin
+          for (int b = 0; b < 4; b++)
+            for (int i = 0; i < counts[1] + offset; i++)
+              send(8 * p + 4 * (step - 2) + b, random_below(MAX_CLASSES), random_range(64, 1500), 1);
+        end
+        else if (p == 0) begin
+          for (int b = 0; b < 8; b++)
+            for (int i = 0; i < counts[(b + step) % 2] + offset; i++)
+              send(b, random_below(MAX_CLASSES), random_range(64, 1500), 1);
+        end
+        else begin
+          for (int k = 0; k < 3; k++)
+            for (int i = 0; i < counts[k] + offset; i++)
+              send(8 * p + 1 + k, random_below(MAX_CLASSES), random_range(64, 1500), 1);
+        end
       wait_sent(20000);
       check_hold_steady($sformatf("hold levels at cap %0d", registers.occ_cap_active));
       release_gateways();
