@@ -2055,16 +2055,19 @@ module rideau_sched_tb;
       int b = i < 2 ? 63 * i : random_below(NUM_BEAMS);
       apb_write_ok(addr_map(b), random_word());
       apb_write_ok(addr_rate(b), random_word());
-      apb_write_ok(addr_efficiency(b), random_word());
       apb_write_ok(addr_map_active(b), random_word());
       apb_write_ok(addr_rate_active(b), random_word());
       apb_write_ok(addr_modcod(b), random_word());
       address_list.push_back(addr_map(b));
       address_list.push_back(addr_rate(b));
-      address_list.push_back(addr_efficiency(b));
       address_list.push_back(addr_map_active(b));
       address_list.push_back(addr_rate_active(b));
       address_list.push_back(addr_modcod(b));
+    end
+    // Every efficiency entry, since each is a register of its own.
+    for (int m = 0; m < 64; m++) begin
+      apb_write_ok(addr_efficiency(m), random_word());
+      address_list.push_back(addr_efficiency(m));
     end
     apb_write_ok(ADDR_ID, random_word());
     apb_write_ok(ADDR_STATUS, random_word());
