@@ -1697,3 +1697,28 @@ Known weaknesses
     flag ignoring a pending fill, and a partition clock gate's test enable
     held at 1. The idle-power check sees the last of these as power, not as
     a fault.
+
+* A second draw of sign-off's mutants (its seed 2), run as a review, left
+  survivors that the bench could have caught. The hold levels are now tried
+  on every beam and above 256 descriptors, the pairs subtest uses a class
+  weight with bit 9 set, every efficiency entry is read back, and a lone
+  beam's rate is bound from below. Ten survivors of that draw remain:
+
+  - equal in behaviour: the reset of the selector's lower valid flag and of
+    the partition's ``enq_credit`` flop left out (each follows a signal that
+    is cleared in the first cycle of a reset, and a reset lasts at least 48
+    cycles), the queue compare left out of the link match (a slot is on one
+    queue only), and the ACM flag set on every configuration entry (each
+    software load is followed by its commit, which clears the flag);
+  - a choice among equal free lists: the refill rotation held;
+  - power only: the pool's idle flag ignoring the counter or a wanted spill,
+    and the tag calculator's busy flag ignoring its issue stage;
+  - not seen by the bench: an enqueue issued with one cached slot, which
+    then takes the late-link path and keeps the order in each class; the
+    multiplier's top bit lost in the cycle in which a commit issues, which
+    needs an ACM capacity above 128 bytes a tick in its last stage in that
+    cycle; partition 4's symbol tick left out of reset, which shifts its
+    phase by one cycle; the allocator's mask for partition 6 moved in every
+    cycle, which changes only the order in which its offered gateways are
+    granted; and the dequeue term left out of the link match, which was not
+    analysed further.

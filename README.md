@@ -45,7 +45,7 @@ frozen at commit 0b6518a.
 | Standard-cell idle power | at most 15% of full load | partition 2.18% (0.210 of 9.620 mW); whole design 6.37% (5.587 of 87.730 mW) | checks-4, checks-5 |
 | Hold cells at the SRAM inputs | about 2,000 budgeted | 78 (460 in all), hold at FF +13.3 ps | final-3, signoff-part-4 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; whole design 100% and 99.8% | signoff-part-4, signoff-top-5 |
-| Mutants | 26 of 30, 14 of 20 in control | partition 26 and 18; top 27 and 20 | signoff-part-4, signoff-top-5 |
+| Mutants | 26 of 30, 14 of 20 in control | partition 26 and 18; top 27 and 20; a second draw, partition 29 and 15, top 27 and 16 | signoff-part-4, signoff-top-5, review-1 |
 
 Paths through the SRAMs, and their power and drop, rest on the kit's
 typical-only SRAM views and the specification's assumed SRAM power, so they
@@ -82,7 +82,10 @@ Known weaknesses, beside those in the plan (section Known weaknesses):
   flow nor sign-off analyses crosstalk on the wires over the partitions.
 - Sign-off's DRC draws a sample of windows at each level (36 of 150 in the
   partition, 309 of 1,541 at the top), so a fault inside the partition can
-  first show at the top, as M4.W.3 did in `signoff-top-2`.
+  first show at the top, as M4.W.3 did in `signoff-top-2`. A second sample
+  at each level was clean as well (`review-1`), so up to 48% of the
+  partition's windows and 40% of the top's have been checked, less any
+  overlap of the two samples.
 - The top's hold at `scan_in[9]` keeps 5.4 ps in flat timing, the least of
   any class.
 - CI took about 35 to 45 minutes on a loaded machine, against an aim of 20.
