@@ -55,10 +55,11 @@ Result after the bench changes
 
 ::
 
-  first draw, bench of commit e6e000d
+  first draw, benches of commits e6e000d and cf06526 (the same figures)
   sched_part    PASS  mutants      all 26 of 30, control 18 of 20 (unchanged)
+                PASS  bench, coverage (100% of lines and branches), gatesim
   rideau_sched  PASS  mutants      all 27 of 30, control 20 of 20 (unchanged)
-                PASS  bench, coverage, gatesim
+                PASS  bench, coverage (100% of lines, 99.8% of branches), gatesim
   second draw (--seed 2), bench of commit cf06526
   sched_part    PASS  mutants      all 29 of 30, control 15 of 20
   rideau_sched  PASS  mutants      all 27 of 30, control 16 of 20
