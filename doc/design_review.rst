@@ -138,7 +138,8 @@ stalls without loss, and low where only margin is at stake.
      - An unlinked tail is marked by a flop for each queue. A queue with a
        pending link is not servable, and the link's read and write get their
        bank cycles.
-     - Bench ``queues``, ``queues_late_link_after_empty_pool``; unit bench of the queue engine (link window)
+     - Bench ``queues``, ``queues_late_link_after_empty_pool``; bench ``pool``,
+       ``pool_late_link_to_a_lone_head``, in every partition; unit bench of the queue engine (link window)
    * - R-15
      - An ACM update changes a beam's capacity, but shadow values become
        active only by a commit that software requests. The old capacity may
@@ -147,7 +148,7 @@ stalls without loss, and low where only margin is at stake.
      - Each ACM result requests a capacity-only commit at the next eligible
        strobe. Software's uncommitted shadow values stay in the top until
        software commits.
-     - Bench ``commit``, ``commit_acm_capacity_only``
+     - Bench ``commit``, ``commit_acm_capacity_only`` and ``commit_acm_above_128_bytes_across_commits``
    * - R-16
      - A faded gateway lets seven beams of one partition fill the pool to 952
        slots while the eighth beam is far below its cap. Its ``cls_hold`` stays

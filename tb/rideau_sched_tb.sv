@@ -863,6 +863,22 @@ module rideau_sched_tb;
   endtask
 
   // ACM
+  // One update a cycle, each for the next beam of the list
+  task automatic acm_burst(int beam_list[$], int new_modcod);
+    @(tick);
+    #(INPUT_HOLD_NS);
+    acm_valid = 1'b1;
+    acm_modcod = 6'(new_modcod);
+    foreach (beam_list[i]) begin
+      acm_beam = 6'(beam_list[i]);
+      @(tick);
+      #(INPUT_HOLD_NS);
+    end
+    acm_valid = 1'b0;
+    foreach (beam_list[i])
+      model.acm_update(beam_list[i], new_modcod);
+  endtask
+
   task automatic acm_updates(int b, int first_modcod, int second_modcod = -1);
     @(tick);
     #(INPUT_HOLD_NS);
@@ -1840,6 +1856,52 @@ module rideau_sched_tb;
       wait_drained();
     end
     end_subtest();
+
+    // ACM capacities of 144 bytes a tick pass the multiplier while commits
+    // issue. In each of eight frames, one beam of every partition is updated
+    // in consecutive cycles and the strobe comes one cycle later than in the
+    // frame before, so that the commit meets the updates in the multiplier at
+    // a different step in each frame. Every beam's update applies at a strobe.
+    begin_subtest("commit_acm_above_128_bytes_across_commits");
+    begin
+      longint bytes_start[NUM_BEAMS];
+      longint window_start;
+      bring_up();
+      apb_write_ok(addr_efficiency(5), 16'h9000);
+      open_gateways();
+      registers.capacity_commits = -1;
+      for (int frame = 0; frame < 8; frame++) begin
+        int acm_list[$];
+        for (int p = 0; p < NUM_PARTITIONS; p++)
+          acm_list.push_back(8 * p + frame);
+        fork
+          acm_burst(acm_list, 5);
+          begin
+            wait_cycles(12 + frame);
+            strobe_only();
+          end
+        join
+        wait_cycles(200);
+      end
+      strobe_only();
+      wait_cycles(40);
+      for (int b = 0; b < NUM_BEAMS; b++)
+        settle_capacity(b, registers.capacity_active(b));
+      for (int group = 0; group < 4; group++) begin
+        bit [63:0] group_mask = '0;
+        for (int b = group; b < NUM_BEAMS; b += 4)
+          group_mask[b] = 1'b1;
+        traffic_on(group_mask, 1000, 1500, 1500);
+        wait_cycles(300);
+        model.snapshot_bytes(bytes_start);
+        window_start = cycle;
+        wait_cycles(3000);
+        check_rate_floor(group_mask, bytes_start, cycle - window_start, "beams updated across commits");
+        traffic_off();
+        wait_drained();
+      end
+    end
+    end_subtest();
   endtask
 
   // POWER
@@ -2668,15 +2730,15 @@ module rideau_sched_tb;
         send(8 * p + first + i % beams, 0, random_range(64, 1500), 1);
   endtask
 
-  // All 1,024 slots of every partition in use by every queue of its eight
+  // All 1,024 slots of every partition in use by every queue of its first
   // beams, in an order of the partition's own, the last descriptor of each
   // queue written into its reserved tail.
-  task automatic fill_every_queue();
-    for (int i = 0; i < POOL_SLOTS - 8 * registers.num_classes; i++)
+  task automatic fill_every_queue(int beams = 8);
+    for (int i = 0; i < POOL_SLOTS - beams * registers.num_classes; i++)
       for (int p = 0; p < NUM_PARTITIONS; p++)
-        send(8 * p + random_below(8), random_below(registers.num_classes), random_range(64, 1500), 1);
+        send(8 * p + random_below(beams), random_below(registers.num_classes), random_range(64, 1500), 1);
     for (int c = 0; c < registers.num_classes; c++)
-      for (int local_beam = 0; local_beam < 8; local_beam++)
+      for (int local_beam = 0; local_beam < beams; local_beam++)
         for (int p = 0; p < NUM_PARTITIONS; p++)
           send(8 * p + local_beam, c, random_range(64, 1500), 1);
     wait_sent(10000);
@@ -2780,6 +2842,54 @@ module rideau_sched_tb;
       load_credits(n, GATEWAY_CREDITS);
     wait_drained(20000);
     end_subtest();
+
+    // R-14 on a queue of one descriptor, in every partition. With every slot
+    // in use, class 0 of beam 7 takes the first slot freed, so its only
+    // descriptor is written unlinked. The second descriptor takes the next
+    // slot freed and starts a link whose old tail is the queue's head, while
+    // a third waits behind it in the input FIFO.
+    begin_subtest("pool_late_link_to_a_lone_head");
+    exhaust_credits(0, 0);
+    exhaust_credits(1, 32);
+    exhaust_credits(2, 4);
+    exhaust_credits(3, 36);
+    fill_every_queue(7);
+    check_stored(POOL_SLOTS, "before the lone head");
+    send_beam_round(1, 7, 1);
+    wait_sent(1000);
+    wait_cycles(100);
+    free_slot_each();
+    send_beam_round(2, 7, 1);
+    wait_sent(1000);
+    wait_cycles(100);
+    free_slot_each();
+    wait_cycles(200);
+    release_gateways();
+    for (int n = 0; n < NUM_GATEWAYS; n++)
+      load_credits(n, GATEWAY_CREDITS);
+    wait_drained(20000);
+    check_order_kept(partition_beams(8'hff), "after links to lone heads");
+    end_subtest();
+  endtask
+
+  // One descriptor of a hold queue leaves each partition, on single credits
+  // that each port's rotation hands to its four partitions in turn.
+  task automatic free_slot_each();
+    longint departed_before[NUM_PARTITIONS];
+    for (int p = 0; p < NUM_PARTITIONS; p++)
+      departed_before[p] = model.pair_departed[p][hold_port(p)];
+    for (int k = 0; k < 4; k++) begin
+      longint due[2] = '{model.port_departed[0] + 1, model.port_departed[1] + 1};
+      pulse_credits(0, 1);
+      pulse_credits(1, 1);
+      `WAIT_FOR(model.port_departed[0] >= due[0] && model.port_departed[1] >= due[1], 400,
+                "a descriptor on each hold port")
+      wait_cycles(30);
+    end
+    for (int p = 0; p < NUM_PARTITIONS; p++)
+      if (model.pair_departed[p][hold_port(p)] != departed_before[p] + 1)
+        fail($sformatf("partition %0d sent %0d descriptors on four single credits of its port, expected 1", p,
+                       model.pair_departed[p][hold_port(p)] - departed_before[p]));
   endtask
 
   // PARTITIONS
