@@ -2844,25 +2844,35 @@ module rideau_sched_tb;
     end_subtest();
 
     // R-14 on a queue of one descriptor, in every partition. With every slot
-    // in use, class 0 of beam 7 takes the first slot freed, so its only
+    // in use, a class of beam 7 takes the first slot freed, so its only
     // descriptor is written unlinked. The second descriptor takes the next
     // slot freed and starts a link whose old tail is the queue's head, while
-    // a third waits behind it in the input FIFO.
+    // a third waits behind it in the input FIFO. Classes 0 and 1 take turns,
+    // since a lost link goes unseen when its target is slot 0, which an
+    // unlinked tail's next pointer also names.
     begin_subtest("pool_late_link_to_a_lone_head");
     exhaust_credits(0, 0);
     exhaust_credits(1, 32);
     exhaust_credits(2, 4);
     exhaust_credits(3, 36);
     fill_every_queue(7);
-    check_stored(POOL_SLOTS, "before the lone head");
-    send_beam_round(1, 7, 1);
-    wait_sent(1000);
-    wait_cycles(100);
-    free_slot_each();
-    send_beam_round(2, 7, 1);
-    wait_sent(1000);
-    wait_cycles(100);
-    free_slot_each();
+    check_stored(POOL_SLOTS, "before the lone heads");
+    for (int c = 0; c < 2; c++) begin
+      for (int p = 0; p < NUM_PARTITIONS; p++)
+        send(8 * p + 7, c, random_range(64, 1500), 1);
+      wait_sent(1000);
+      wait_cycles(100);
+      // the third descriptor of class 0 goes first
+      if (c == 1)
+        free_slot_each();
+      free_slot_each();
+      for (int i = 0; i < 2; i++)
+        for (int p = 0; p < NUM_PARTITIONS; p++)
+          send(8 * p + 7, c, random_range(64, 1500), 1);
+      wait_sent(1000);
+      wait_cycles(100);
+      free_slot_each();
+    end
     wait_cycles(200);
     release_gateways();
     for (int n = 0; n < NUM_GATEWAYS; n++)
