@@ -2970,6 +2970,45 @@ module rideau_sched_tb;
       wait_drained();
     end
     end_subtest();
+
+    // Beams 0 to 3 of every partition on gateways 0 to 3, all backlogged.
+    // Each partition asks for its ready ports in rotating order, so each of
+    // its gateways carries at least a fifth of what it sends.
+    begin_subtest("partitions_rotation_over_gateways");
+    begin
+      bit [63:0] spread = '0;
+      longint    pair_start[NUM_PARTITIONS][NUM_GATEWAYS];
+      for (int b = 0; b < NUM_BEAMS; b++) begin
+        if (b % 8 < 4)
+          spread[b] = 1'b1;
+        if (registers.map_shadow[b] != b % 4)
+          apb_write_ok(addr_map(b), b % 4);
+      end
+      commit_known();
+      model.settle_map();
+      stall_gateways();
+      for (int i = 0; i < 100; i++)
+        for (int b = 0; b < NUM_BEAMS; b++)
+          if (spread[b])
+            send(b, random_below(registers.num_classes), random_range(64, 512), 1);
+      wait_sent(20000);
+      wait_cycles(100);
+      pair_start = model.pair_departed;
+      release_gateways();
+      wait_cycles(600);
+      for (int p = 0; p < NUM_PARTITIONS; p++) begin
+        longint sent_total = 0;
+        for (int n = 0; n < NUM_GATEWAYS; n++)
+          sent_total += model.pair_departed[p][n] - pair_start[p][n];
+        for (int n = 0; n < NUM_GATEWAYS; n++)
+          if (5 * (model.pair_departed[p][n] - pair_start[p][n]) < sent_total)
+            fail($sformatf("partition %0d sent %0d of its %0d descriptors to gateway %0d, under a fifth", p,
+                           model.pair_departed[p][n] - pair_start[p][n], sent_total, n));
+      end
+      wait_drained();
+      check_order_kept(spread, "rotation over gateways");
+    end
+    end_subtest();
   endtask
 
   // TEST SELECTION
