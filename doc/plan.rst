@@ -1701,8 +1701,12 @@ Known weaknesses
 * A second draw of sign-off's mutants (its seed 2), run as a review, left
   survivors that the bench could have caught. The hold levels are now tried
   on every beam and above 256 descriptors, the pairs subtest uses a class
-  weight with bit 9 set, every efficiency entry is read back, and a lone
-  beam's rate is bound from below. Ten survivors of that draw remain:
+  weight with bit 9 set, every efficiency entry is read back, a lone beam's
+  rate is bound from below, commits meet ACM capacities above 128 bytes a
+  tick in the multiplier, a late link to a queue's only descriptor is tried
+  in every partition, and every partition's rotation over four backlogged
+  gateways is checked. Ten survivors of that draw remain, six in the
+  partition and four at the top:
 
   - equal in behaviour: the reset of the selector's lower valid flag and of
     the partition's ``enq_credit`` flop left out (each follows a signal that
@@ -1712,13 +1716,9 @@ Known weaknesses
     software load is followed by its commit, which clears the flag);
   - a choice among equal free lists: the refill rotation held;
   - power only: the pool's idle flag ignoring the counter or a wanted spill,
-    and the tag calculator's busy flag ignoring its issue stage;
+    and the tag calculator's busy flag ignoring its issue stage (sign-off
+    proved this one equivalent in one of its runs and not in another);
   - not seen by the bench: an enqueue issued with one cached slot, which
-    then takes the late-link path and keeps the order in each class; the
-    multiplier's top bit lost in the cycle in which a commit issues, which
-    needs an ACM capacity above 128 bytes a tick in its last stage in that
-    cycle; partition 4's symbol tick left out of reset, which shifts its
-    phase by one cycle; the allocator's mask for partition 6 moved in every
-    cycle, which changes only the order in which its offered gateways are
-    granted; and the dequeue term left out of the link match, which was not
-    analysed further.
+    then takes the late-link path and keeps the order in each class, and
+    partition 4's symbol tick left out of reset, which shifts its phase by
+    one cycle.

@@ -37,3 +37,5 @@ top-route-4,rideau_sched,2026-12-25,6_final,114.8,0.0,15.8,5,0,115520,54899,0b65
 top-route-5,rideau_sched,2026-12-25,6_final,34.6,0.0,16.2,3,0,114727,44854,0b6518a
 signoff-full-1,sched_part,2026-12-25,6_final,22.1,0.0,10.7,1,0,7411,30046,b39a049
 signoff-full-1,rideau_sched,2026-12-25,6_final,34.6,0.0,16.2,3,0,114727,44854,0b6518a
+signoff-full-2,sched_part,2026-12-26,6_final,22.1,0.0,10.7,1,0,7411,30046,b39a049
+signoff-full-2,rideau_sched,2026-12-26,6_final,34.6,0.0,16.2,3,0,114727,44854,0b6518a

@@ -13,20 +13,19 @@ vertical spine, and a top level, `rideau_sched`.
 ![Top level rideau_sched, routed: eight partitions in four mirrored pairs along the spine, placement density shown](doc/images/rideau_sched.png)
 
 **Status: both levels are signed off.** `make signoff`, in a clean clone of
-commit 042ff8b, rebuilt both levels from the RTL to GDS and passed all 12 of
-its steps in 2 hours 47 minutes (run `signoff-full-1`): SIGNOFF PASS for the
+commit b452216, rebuilt both levels from the RTL to GDS and passed all 13 of
+its steps in 2 hours 26 minutes (run `signoff-full-2`): SIGNOFF PASS for the
 partition in both modes, SIGNOFF PASS for the top with its eight placed
 copies, flat timing at all eight placements, and every own check, the idle
-power of a partition and of the whole design among them. The layouts that it
-built are those of `final-4` (partition) and `top-route-5` (top), netlists,
-SPEF and views alike, byte for byte, so the figures below, each of which names
-the run that made it, hold for commit 042ff8b. Since then, three of the
-bench's tests have gained checks, and `make signoff` one own check (the
-partition views' corners, which passes on these views). Sign-off's bench,
-coverage, gate-level and mutant checks passed again with the new bench at
-both levels, with the same figures (`review-1`). The runs are recorded in
-`runs/`, where `runs.csv` gives the commit of each run's RTL. The RTL is
-frozen at commit 0b6518a.
+power of a partition and of the whole design and the corners of the
+partition's timing views among them. The layouts that it built are those of
+`final-4` (partition) and `top-route-5` (top), netlists, SPEF and views alike,
+byte for byte, as were those of the first such run (`signoff-full-1`, commit
+042ff8b), so the figures below, each of which names the run that made it,
+hold for commit b452216. Since then, the bench has gained three subtests.
+Sign-off's bench, coverage, gate-level and mutant checks passed with them at
+both levels (`review-2`). The runs are recorded in `runs/`, where `runs.csv`
+gives the commit of each run's RTL. The RTL is frozen at commit 0b6518a.
 
 ## Targets and results
 
@@ -49,7 +48,7 @@ frozen at commit 0b6518a.
 | Standard-cell idle power | at most 15% of full load | partition 2.18% (0.210 of 9.620 mW); whole design 6.37% (5.587 of 87.730 mW) | checks-4, checks-5 |
 | Hold cells at the SRAM inputs | about 2,000 budgeted | 78 (460 in all), hold at FF +13.3 ps | final-3, signoff-part-4 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; whole design 100% and 99.8% | signoff-part-4, signoff-top-5 |
-| Mutants | 26 of 30, 14 of 20 in control | partition 26 and 18; top 27 and 20, also with the bench of commit cf06526; a second draw, partition 29 and 15, top 27 and 16 | signoff-part-4, signoff-top-5, review-1 |
+| Mutants | 26 of 30, 14 of 20 in control | partition 26 and 18; top 27 and 20, also with the bench of commit 287b0a8; a second draw, partition 29 and 15, top 28 and 18 | signoff-part-4, signoff-top-5, review-2 |
 
 Paths through the SRAMs, and their power and drop, rest on the kit's
 typical-only SRAM views and the specification's assumed SRAM power, so they
@@ -74,7 +73,7 @@ Closed, as far as it was run:
   levels;
 - the specification, the interface note, the review of the plan with a test
   or run for every case, and both protocol models (`make model`);
-- `make signoff` from a clean checkout, in one go (`signoff-full-1`);
+- `make signoff` from a clean checkout, in one go (`signoff-full-1`, `signoff-full-2`);
 - `make ci` passed in clean clones of commits 5215e47, 84bb17f and 6dc64c9 (6 of 6 steps, 33 minutes for the first two and 19 for the last).
 
 Nothing stands on the pending list.
