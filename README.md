@@ -74,7 +74,7 @@ Closed, as far as it was run:
 - the specification, the interface note, the review of the plan with a test
   or run for every case, and both protocol models (`make model`);
 - `make signoff` from a clean checkout, in one go (`signoff-full-1`, `signoff-full-2`);
-- `make ci` passed in clean clones of commits 5215e47, 84bb17f and 6dc64c9 (6 of 6 steps, 33 minutes for the first two and 19 for the last).
+- `make ci` passed in clean clones of commits 5215e47, 84bb17f, 6dc64c9 and e2350d8 (6 of 6 steps, 33 minutes for the first two, 19 and 17 for the others).
 
 Nothing stands on the pending list.
 
@@ -91,7 +91,7 @@ Known weaknesses, beside those in the plan (section Known weaknesses):
   overlap of the two samples.
 - The top's hold at `scan_in[9]` keeps 5.4 ps in flat timing, the least of
   any class.
-- CI took 19 minutes in a clean clone of commit 6dc64c9, beside two sign-off runs, against an aim of 20, and 33 minutes before that.
+- CI took 17 minutes in a clean clone of commit e2350d8 and 19 in one of 6dc64c9, against an aim of 20, and 33 minutes before that.
 - The whole design's idle-power check takes about 45 minutes, most of it in
   the two power reports.
 
