@@ -2143,20 +2143,26 @@ module rideau_sched_tb;
     foreach (unused_addresses[i])
       address_list.push_back(unused_addresses[i]);
     read_registers_back(address_list);
-    apb_write_ok(addr_gw_credit(2), 200);
-    apb_read_raw(addr_gw_credit(2), value, error);
-    if (value != 200)
-      fail($sformatf("GW_CREDIT[2] reads %0d after adding 200", value));
-    apb_write_ok(addr_gw_credit(2), 32'hFFFF_FF64);
-    apb_read_raw(addr_gw_credit(2), value, error);
-    if (value != 255)
-      fail($sformatf("GW_CREDIT[2] reads %0d after adding 100 to 200, expected 255", value));
-    for (int n = 0; n < NUM_GATEWAYS; n++)
-      if (n != 2) begin
+    // Each port in turn adds 0x5A and 0xA5, which sum to 255 without
+    // saturating, so every bit of the added value counts, then saturates.
+    for (int port = 0; port < NUM_GATEWAYS; port++) begin
+      apb_write_ok(addr_gw_credit(port), 'h5A);
+      for (int n = 0; n < NUM_GATEWAYS; n++) begin
+        int expected = n < port ? 255 : n == port ? 'h5A : 0;
         apb_read_raw(addr_gw_credit(n), value, error);
-        if (value != 0)
-          fail($sformatf("GW_CREDIT[%0d] reads %0d, written only on port 2", n, value));
+        if (value != expected)
+          fail($sformatf("GW_CREDIT[%0d] reads %0d after 90 was added to port %0d, expected %0d", n, value, port,
+                         expected));
       end
+      apb_write_ok(addr_gw_credit(port), 'hA5);
+      apb_read_raw(addr_gw_credit(port), value, error);
+      if (value != 255)
+        fail($sformatf("GW_CREDIT[%0d] reads %0d after adding 90 and 165, expected 255", port, value));
+      apb_write_ok(addr_gw_credit(port), 32'hFFFF_FF64);
+      apb_read_raw(addr_gw_credit(port), value, error);
+      if (value != 255)
+        fail($sformatf("GW_CREDIT[%0d] reads %0d after adding 100 to 255, expected 255", port, value));
+    end
     end_subtest();
 
     // Shadow, efficiency and CTRL writes are refused while a commit is pending.
@@ -3007,6 +3013,65 @@ module rideau_sched_tb;
       end
       wait_drained();
       check_order_kept(spread, "rotation over gateways");
+    end
+    end_subtest();
+
+    // Every beam of partition p on gateway p % 4, all backlogged. A grant
+    // goes to the gateway's beams in rotating order from the last beam
+    // served, so each beam sends at least a tenth of its partition's share
+    // at full rate. With single credits far apart every beam is free at each
+    // grant, so the counts of a partition's beams differ by at most one.
+    begin_subtest("partitions_rotation_over_beams");
+    begin
+      longint beam_start[NUM_BEAMS];
+      for (int b = 0; b < NUM_BEAMS; b++)
+        if (registers.map_shadow[b] != b / 8 % 4)
+          apb_write_ok(addr_map(b), b / 8 % 4);
+      commit_known();
+      model.settle_map();
+      stall_gateways();
+      for (int i = 0; i < 80; i++)
+        for (int b = 0; b < NUM_BEAMS; b++)
+          send(b, random_below(registers.num_classes), random_range(64, 512), 1);
+      wait_sent(20000);
+      wait_cycles(100);
+      for (int b = 0; b < NUM_BEAMS; b++)
+        beam_start[b] = model.beams[b].departures;
+      release_gateways();
+      wait_cycles(600);
+      for (int p = 0; p < NUM_PARTITIONS; p++) begin
+        longint sent_total = 0;
+        for (int b = 8 * p; b < 8 * p + 8; b++)
+          sent_total += model.beams[b].departures - beam_start[b];
+        for (int b = 8 * p; b < 8 * p + 8; b++)
+          if (10 * (model.beams[b].departures - beam_start[b]) < sent_total)
+            fail($sformatf("beam %0d sent %0d of its partition's %0d descriptors, under a tenth", b,
+                           model.beams[b].departures - beam_start[b], sent_total));
+      end
+      stall_gateways();
+      wait_quiet();
+      for (int b = 0; b < NUM_BEAMS; b++)
+        beam_start[b] = model.beams[b].departures;
+      for (int i = 0; i < 64; i++) begin
+        for (int n = 0; n < NUM_GATEWAYS; n++)
+          pulse_credits(n, 1);
+        wait_cycles(16);
+      end
+      wait_cycles(100);
+      for (int p = 0; p < NUM_PARTITIONS; p++) begin
+        longint fewest = 64'h7fffffff;
+        longint most = 0;
+        for (int b = 8 * p; b < 8 * p + 8; b++) begin
+          longint count = model.beams[b].departures - beam_start[b];
+          fewest = count < fewest ? count : fewest;
+          most = count > most ? count : most;
+        end
+        if (most - fewest > 1)
+          fail($sformatf("beams of partition %0d sent %0d to %0d descriptors on spaced credits", p, fewest, most));
+      end
+      release_gateways();
+      wait_drained();
+      check_order_kept('1, "rotation over beams");
     end
     end_subtest();
   endtask
