@@ -2660,20 +2660,25 @@ module rideau_sched_tb;
 
     // DR-10 on every class and beam: pairs on one class, the second close
     // behind the first one's service, while the other classes stay backlogged.
+    // Each phase takes one beam of every partition, a different one each
+    // time, so that the eight phases reach all 64 beams.
     begin_subtest("selection_pairs_every_class");
     begin
-      bit [63:0] mask = '0;
-      for (int p = 0; p < NUM_PARTITIONS; p++)
-        mask[9 * p] = 1'b1;
-      for (int phase = 0; phase < registers.num_classes; phase++) begin
-        longint pairs = 0;
+      bit [63:0] paired = '0;
+      for (int phase = 0; phase < 8; phase++) begin
+        bit [63:0] mask = '0;
+        int        pair_class = phase % registers.num_classes;
+        longint    pairs = 0;
+        for (int p = 0; p < NUM_PARTITIONS; p++)
+          mask[8 * p + (p + phase) % 8] = 1'b1;
+        paired |= mask;
         traffic_off();
         wait_drained();
         for (int c = 0; c < MAX_CLASSES; c++)
-          weights[c] = c == phase ? 256 : 1536;
+          weights[c] = c == pair_class ? 256 : 1536;
         program_weights(weights);
         commit_known();
-        random_fixed_class = phase;
+        random_fixed_class = pair_class;
         traffic_on(mask, 1000, 200, 1500, 4, 0, 16);
         while (pairs < PAIRS_PER_CLASS) begin
           @(tick);
@@ -2683,9 +2688,9 @@ module rideau_sched_tb;
               foreach (directed[j])
                 if (directed[j].beam == b)
                   queued = 1;
-              if (!queued && model.beams[b].waiting[phase].size() == 0) begin
-                send(b, phase, random_range(200, 1500), 0, cycle);
-                send(b, phase, random_range(200, 1500), 0, cycle + random_range(0, 24));
+              if (!queued && model.beams[b].waiting[pair_class].size() == 0) begin
+                send(b, pair_class, random_range(200, 1500), 0, cycle);
+                send(b, pair_class, random_range(200, 1500), 0, cycle + random_range(0, 24));
                 pairs++;
               end
             end
@@ -2693,7 +2698,7 @@ module rideau_sched_tb;
       end
       traffic_off();
       wait_drained();
-      check_order_kept(mask, "pairs on every class");
+      check_order_kept(paired, "pairs on every class");
     end
     end_subtest();
   endtask
