@@ -1722,3 +1722,21 @@ Known weaknesses
     then takes the late-link path and keeps the order in each class, and
     partition 4's symbol tick left out of reset, which shifts its phase by
     one cycle.
+
+* A third draw (seed 3) left two faults that the bench could have seen: a
+  gateway credit counter that drops bit 4 of a software load, and a grant
+  arbiter that loses the top bit of its last beam served. Every credit bit
+  is now added on every port, and the rotation over a partition's beams is
+  checked at full rate and on spaced credits. Three survivors of that draw
+  remain, all at the top:
+
+  - power only: one beam's settled flag compared against a floor with bit
+    25 held at 1, which differs only for a burst allowance of 16,384 bytes
+    or more and then keeps partition 0 from sleeping;
+  - latency only: the wake request of partition 1 lingering 9 cycles in
+    place of 16 after its last reason, so that a descriptor that follows
+    within that gap waits for a new round trip;
+  - seen only on some beams: the served class of one beam's selector not
+    updated. The activation subtest, which catches it, runs on eight beams,
+    and the class pairs on every beam catch it on three of 64 only. It sits
+    on beam 23, which is on neither list.

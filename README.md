@@ -22,9 +22,10 @@ partition's timing views among them. The layouts that it built are those of
 `final-4` (partition) and `top-route-5` (top), netlists, SPEF and views alike,
 byte for byte, as were those of the first such run (`signoff-full-1`, commit
 042ff8b), so the figures below, each of which names the run that made it,
-hold for commit b452216. Since then, the bench has gained three subtests.
-Sign-off's bench, coverage, gate-level and mutant checks passed with them at
-both levels (`review-2`). The runs are recorded in `runs/`, where `runs.csv`
+hold for commit b452216. Since then, the bench has gained four subtests and
+wider checks in two others. Sign-off's bench, coverage, gate-level and mutant
+checks passed with them at both levels, for three draws of mutants
+(`review-2`, `review-3`). The runs are recorded in `runs/`, where `runs.csv`
 gives the commit of each run's RTL. The RTL is frozen at commit 0b6518a.
 
 ## Targets and results
@@ -48,7 +49,7 @@ gives the commit of each run's RTL. The RTL is frozen at commit 0b6518a.
 | Standard-cell idle power | at most 15% of full load | partition 2.18% (0.210 of 9.620 mW); whole design 6.37% (5.587 of 87.730 mW) | checks-4, checks-5 |
 | Hold cells at the SRAM inputs | about 2,000 budgeted | 78 (460 in all), hold at FF +13.3 ps | final-3, signoff-part-4 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; whole design 100% and 99.8% | signoff-part-4, signoff-top-5 |
-| Mutants | 26 of 30, 14 of 20 in control | partition 26 and 18; top 27 and 20, also with the bench of commit 287b0a8; a second draw, partition 29 and 15, top 28 and 18 | signoff-part-4, signoff-top-5, review-2 |
+| Mutants | 26 of 30, 14 of 20 in control | partition 26 and 18; top 27 and 20, also with the bench of commit 5ff90fb; second draw, partition 29 and 15, top 28 and 18; third draw, partition 30 and 20, top 29 and 18 | signoff-part-4, signoff-top-5, review-3 |
 
 Paths through the SRAMs, and their power and drop, rest on the kit's
 typical-only SRAM views and the specification's assumed SRAM power, so they
@@ -85,10 +86,9 @@ Known weaknesses, beside those in the plan (section Known weaknesses):
   flow nor sign-off analyses crosstalk on the wires over the partitions.
 - Sign-off's DRC draws a sample of windows at each level (36 of 150 in the
   partition, 309 of 1,541 at the top), so a fault inside the partition can
-  first show at the top, as M4.W.3 did in `signoff-top-2`. A second sample
-  at each level was clean as well (`review-1`), so up to 48% of the
-  partition's windows and 40% of the top's have been checked, less any
-  overlap of the two samples.
+  first show at the top, as M4.W.3 did in `signoff-top-2`. Two more samples
+  at each level were clean as well (`review-1`, `review-3`). Together the
+  three covered 71 of the partition's windows and about 595 of the top's.
 - The top's hold at `scan_in[9]` keeps 5.4 ps in flat timing, the least of
   any class.
 - CI took 17 minutes in a clean clone of commit e2350d8 and 19 in one of 6dc64c9, against an aim of 20, and 33 minutes before that.
