@@ -1979,6 +1979,44 @@ module rideau_sched_tb;
     set_gateway(3, GATEWAY_SINK);
     wait_drained();
     end_subtest();
+
+    // A descriptor that reaches its spine FIFO within 16 cycles of the last
+    // one leaving it finds wake still held, so it skips the wake round trip
+    // and the 8 cycles of hold that the first one, which woke the partition,
+    // waited for. The partitions' series are one cycle apart.
+    begin_subtest("power_wake_held_between_arrivals");
+    for (int spacing = 2; spacing <= 16; spacing++) begin
+      longint start;
+      wait_cycles(100);
+      start = cycle + 4;
+      for (int b = 0; b < NUM_BEAMS; b++)
+        model.beam_worst_latency[b] = 0;
+      for (int i = 0; i < 8; i++)
+        for (int p = 0; p < NUM_PARTITIONS; p++)
+          send(8 * p + i, 0, 64, 0, start + p + i * spacing);
+      wait_drained();
+      for (int p = 0; p < NUM_PARTITIONS; p++)
+        for (int i = 1; i < 8; i++)
+          if (model.beam_worst_latency[8 * p + i] > model.beam_worst_latency[8 * p] - 4)
+            fail($sformatf("partition %0d, arrivals %0d cycles apart: descriptor %0d took %0d cycles to its port, the first one %0d",
+                           p, spacing, i, model.beam_worst_latency[8 * p + i], model.beam_worst_latency[8 * p]));
+    end
+    end_subtest();
+
+    // Every shaper settles at its floor once traffic stops, and every
+    // partition then sleeps, also with a burst allowance whose floor differs
+    // from the default one in its upper bits.
+    begin_subtest("power_sleep_with_large_burst");
+    bring_up(128, 12288);
+    open_gateways();
+    for (int b = 0; b < NUM_BEAMS; b++)
+      send(b, b % registers.num_classes, MAX_LENGTH);
+    wait_drained();
+    wait_cycles(400);
+    read_status(value);
+    if (value[7:0] != 0)
+      fail($sformatf("STATUS shows partitions %b awake after traffic stopped, burst allowance 12288", value[7:0]));
+    end_subtest();
   endtask
 
   // FADE
@@ -2541,23 +2579,29 @@ module rideau_sched_tb;
   // servable: a rise in cycle g + n of the first one's service puts the
   // second decision 11 + n cycles after the first. Which delays do that
   // depends on the top's ingress and wake timing, hence this first sweep.
-  task automatic activation_lane(int lane);
-    longint other[int];
-    int     window[$];
-    int     late = -1;
+  task automatic activation_sweep(int first_beam, int b, output longint other[int], output int window[$],
+                                  output int late);
+    late = -1;
     for (int delay = 14; delay <= 32; delay++) begin
       longint offset;
-      pair_offset(17 * lane + 1, 0, 17 * lane, 0, delay, offset);
+      pair_offset(first_beam, 0, b, 0, delay, offset);
       other[delay] = offset;
       if (offset >= 12 && offset <= 16)
         window.push_back(delay);
       else if (offset > 16 && late < 0)
         late = delay;
     end
-    if (window.size() == 0 || late < 0) begin
-      fail($sformatf("no delay puts a rise in partition %0d in a service's first five cycles", 2 * lane));
+    if (window.size() == 0 || late < 0)
+      fail($sformatf("no delay puts a rise in partition %0d in a service's first five cycles", b / 8));
+  endtask
+
+  task automatic activation_lane(int lane);
+    longint other[int];
+    int     window[$];
+    int     late;
+    activation_sweep(17 * lane + 1, 17 * lane, other, window, late);
+    if (window.size() == 0 || late < 0)
       return;
-    end
     for (int k = 0; k < 2; k++) begin
       int b = 17 * lane + 4 * k;
       for (int c = 0; c < registers.num_classes; c++) begin
@@ -2585,6 +2629,36 @@ module rideau_sched_tb;
         if (!sooner)
           fail($sformatf("beam %0d class %0d was activated again by an arrival during its own service", b, c));
       end
+    end
+  endtask
+
+  // The same-class check of activation_lane on every beam of partitions
+  // 2 x lane and 2 x lane + 1, for two classes of each beam.
+  task automatic own_arrival_lane(int lane);
+    for (int p = 2 * lane; p <= 2 * lane + 1; p++) begin
+      longint other[int];
+      int     window[$];
+      int     late;
+      activation_sweep(8 * p + 1, 8 * p, other, window, late);
+      if (window.size() == 0)
+        continue;
+      for (int b = 8 * p; b < 8 * p + 8; b++)
+        for (int k = 0; k < 2; k++) begin
+          int c = (b + 3 * k) % registers.num_classes;
+          bit sooner = 0;
+          foreach (window[i]) begin
+            int     delay = window[i];
+            longint offset;
+            pair_offset(b, c, b, c, delay, offset);
+            if (offset > other[delay])
+              fail($sformatf("beam %0d class %0d left %0d cycles after its own previous descriptor, %0d beside another beam",
+                             b, c, offset, other[delay]));
+            if (offset == other[delay] - 1)
+              sooner = 1;
+          end
+          if (!sooner)
+            fail($sformatf("beam %0d class %0d was activated again by an arrival during its own service", b, c));
+        end
     end
   endtask
 
@@ -2655,6 +2729,15 @@ module rideau_sched_tb;
       activation_lane(1);
       activation_lane(2);
       activation_lane(3);
+    join
+    end_subtest();
+
+    begin_subtest("selection_own_arrival_every_beam");
+    fork
+      own_arrival_lane(0);
+      own_arrival_lane(1);
+      own_arrival_lane(2);
+      own_arrival_lane(3);
     join
     end_subtest();
 
