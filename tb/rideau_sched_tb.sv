@@ -772,6 +772,20 @@ module rideau_sched_tb;
     join
   endtask
 
+  // Core reset of the minimum length or one cycle more, released in a cycle
+  // of the given parity.
+  task automatic reset_both_on_parity(int parity);
+    fork
+      begin
+        longint due;
+        assert_core_reset();
+        due = cycle + RESET_CYCLES;
+        release_core_reset(RESET_CYCLES + int'((due + parity) % 2));
+      end
+      apb_reset(APB_RESET_CYCLES);
+    join
+  endtask
+
   task automatic wait_ready();
     `WAIT_FOR(cls_ready === 1'b1, READY_WAIT_LIMIT, "cls_ready after the core reset")
     wait_cycles(2);
@@ -899,12 +913,15 @@ module rideau_sched_tb;
   endfunction
 
   // BRING-UP
-  task automatic bring_up(int occ_cap = 128, int burst = 4096);
+  task automatic bring_up(int occ_cap = 128, int burst = 4096, int release_parity = -1);
     random_on = 0;
     directed.delete();
     for (int n = 0; n < NUM_GATEWAYS; n++)
       set_gateway(n, GATEWAY_MANUAL);
-    reset_both(RESET_CYCLES + random_below(4), APB_RESET_CYCLES + random_below(2));
+    if (release_parity < 0)
+      reset_both(RESET_CYCLES + random_below(4), APB_RESET_CYCLES + random_below(2));
+    else
+      reset_both_on_parity(release_parity);
     wait_ready();
     read_id();
     if (occ_cap != 128)
@@ -1511,6 +1528,67 @@ module rideau_sched_tb;
 
     // With two credits on each port a lone beam is credit bound, so its rate
     // shows every grant that the top spends or holds back elsewhere.
+    // The tick falls in every second cycle from the end of the core reset, in
+    // every partition. A charge that meets a tick waits a cycle, so the gap
+    // between two services of one backlogged beam depends on the parity of
+    // the first one's port cycle counted from the reset. The reset ends on
+    // either parity in turn, and each gap must agree with every other one.
+    begin_subtest("shaping_tick_phase_every_partition");
+    begin
+      longint gap_seen[2];
+      gap_seen[0] = -1;
+      gap_seen[1] = -1;
+      for (int round = 0; round < 2; round++) begin
+        bring_up(128, 0, round);
+        apb_write_ok(addr_efficiency(0), 16'h6400);
+        commit_known();
+        open_gateways();
+        for (int half = 0; half < 2; half++)
+          for (int shift = 0; shift < 2; shift++) begin
+            longint first_port[NUM_PARTITIONS];
+            longint second_port[NUM_PARTITIONS];
+            longint due[NUM_PARTITIONS];
+            longint start = cycle + 4;
+            int     waited = 0;
+            bit     done = 0;
+            for (int p = half; p < NUM_PARTITIONS; p += 2) begin
+              first_port[p] = -1;
+              second_port[p] = -1;
+              due[p] = model.beams[8 * p].departures + 1;
+              send(8 * p, 0, 1280, 1, start + shift + p);
+              send(8 * p, 0, 1280, 1, start + shift + p + 8);
+            end
+            while (!done && waited < 400) begin
+              @(tick);
+              waited++;
+              done = 1;
+              for (int p = half; p < NUM_PARTITIONS; p += 2) begin
+                if (first_port[p] < 0 && model.beams[8 * p].departures >= due[p])
+                  first_port[p] = model.beam_last_departure[8 * p];
+                if (second_port[p] < 0 && model.beams[8 * p].departures >= due[p] + 1)
+                  second_port[p] = model.beam_last_departure[8 * p];
+                if (second_port[p] < 0)
+                  done = 0;
+              end
+            end
+            for (int p = half; p < NUM_PARTITIONS; p += 2) begin
+              int phase = int'((first_port[p] + round) % 2);
+              if (second_port[p] < 0)
+                fail($sformatf("beam %0d did not send its second descriptor", 8 * p));
+              else if (gap_seen[phase] < 0)
+                gap_seen[phase] = second_port[p] - first_port[p];
+              else if (second_port[p] - first_port[p] != gap_seen[phase])
+                fail($sformatf("beam %0d left %0d cycles after its previous service, %0d on other beams at the same tick phase (reset ended on parity %0d)",
+                               8 * p, second_port[p] - first_port[p], gap_seen[phase], round));
+            end
+            wait_cycles(60);
+          end
+      end
+      if (gap_seen[0] < 0 || gap_seen[1] < 0)
+        fail("the first services did not fall on both tick phases");
+    end
+    end_subtest();
+
     begin_subtest("shaping_lone_beam_rates");
     bring_up();
     for (int n = 0; n < NUM_GATEWAYS; n++) begin
