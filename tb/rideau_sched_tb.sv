@@ -2864,20 +2864,21 @@ module rideau_sched_tb;
     end_subtest();
 
     // Class order with start tags close together and with the heaviest
-    // weights. Inverse weights of 2 to 14 with lengths of 1 to 63 bytes keep
-    // the tags within a few hundred of the virtual time, so that the sweep
-    // compares them near it. Weights above 40,000 with lengths of 16 to 63
-    // bytes reach the top bit of the multiplier's low product. Every queue of
-    // every beam is filled while the ports have no credit, so that all
-    // classes are backlogged when they open.
+    // weights. An inverse weight of 8 on every class with lengths of 1 to 63
+    // bytes keeps the tags within 504 of the virtual time, so that the sweep
+    // compares them near it, and six descriptors a class carry the tags
+    // through values with bit 9 clear and set. Weights above 40,000 with
+    // lengths of 16 to 63 bytes reach the top bit of the multiplier's low
+    // product. Every queue of every beam is filled while the ports have no
+    // credit, so that all classes are backlogged when they open.
     begin_subtest("selection_close_and_heavy_tags");
     bring_up();
     for (int round = 0; round < 2; round++) begin
       for (int c = 0; c < MAX_CLASSES; c++)
-        weights[c] = round == 0 ? 2 * (c + 1) : 65535 - 3000 * c;
+        weights[c] = round == 0 ? 8 : 65535 - 3000 * c;
       program_weights(weights);
       commit_known();
-      for (int i = 0; i < (round == 0 ? 4 : 3); i++)
+      for (int i = 0; i < (round == 0 ? 6 : 3); i++)
         for (int c = 0; c < registers.num_classes; c++)
           for (int b = 0; b < NUM_BEAMS; b++)
             send(b, c, round == 0 ? random_range(1, 63) : random_range(16, 63), 1);
