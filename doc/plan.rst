@@ -1609,12 +1609,12 @@ Verification
 
 The top-level testbench is self-checking and written from this plan and the
 interface note, with a reference model in SystemVerilog that keeps unbounded
-tags. It has eleven runs, about 42 s together in Verilator. Every departure
-is checked for loss, duplication, order within and across classes against
-the model, the sequence field, the shaping bound, credit, and the gateway
-that the active map gives at the decision cycle. The partition is tested
-where it stands, in all eight copies. The partition has unit benches of its
-own for the queue engine and the scheduler side.
+tags. It has eleven runs, about 36 s together in Verilator at commit
+ee36c4f. Every departure is checked for loss, duplication, order within and
+across classes against the model, the sequence field, the shaping bound,
+credit, and the gateway that the active map gives at the decision cycle.
+The partition is tested where it stands, in all eight copies. The partition
+has unit benches of its own for the queue engine and the scheduler side.
 
 The RTL carries immediate assertions for the rules that are not visible at
 the ports: the commit reaches all eight partitions in one cycle, every grant
@@ -1704,9 +1704,10 @@ Known weaknesses
   weight with bit 9 set, every efficiency entry is read back, a lone beam's
   rate is bound from below, commits meet ACM capacities above 128 bytes a
   tick in the multiplier, a late link to a queue's only descriptor is tried
-  in every partition, and every partition's rotation over four backlogged
-  gateways is checked. Ten survivors of that draw remain, six in the
-  partition and four at the top:
+  in every partition, every partition's rotation over four backlogged
+  gateways is checked, and the tick phase of every partition is compared
+  after resets that end on either cycle parity. Nine survivors of that draw
+  remain, six in the partition and three at the top:
 
   - equal in behaviour: the reset of the selector's lower valid flag and of
     the partition's ``enq_credit`` flop left out (each follows a signal that
@@ -1718,25 +1719,41 @@ Known weaknesses
   - power only: the pool's idle flag ignoring the counter or a wanted spill,
     and the tag calculator's busy flag ignoring its issue stage (sign-off
     proved this one equivalent in one of its runs and not in another);
-  - not seen by the bench: an enqueue issued with one cached slot, which
-    then takes the late-link path and keeps the order in each class, and
-    partition 4's symbol tick left out of reset, which shifts its phase by
-    one cycle.
+  - not seen at the ports: an enqueue issued with one or no cached slot
+    while the free lists hold more, which then takes the late-link path or
+    is issued again, and keeps the order in each class. A probe in a copy of
+    the RTL found such cycles in seven of the bench's eleven runs, and the
+    bench passed with the fault in every partition.
 
-* A third draw (seed 3) left two faults that the bench could have seen: a
-  gateway credit counter that drops bit 4 of a software load, and a grant
-  arbiter that loses the top bit of its last beam served. Every credit bit
-  is now added on every port, and the rotation over a partition's beams is
-  checked at full rate and on spaced credits. Three survivors of that draw
-  remain, all at the top:
+* A third draw (seed 3) left five faults that the bench could have seen: a
+  gateway credit counter that drops bit 4 of a software load, a grant
+  arbiter that loses the top bit of its last beam served, a beam's settled
+  flag compared against a wrong floor for some burst allowances, a wake
+  request that lingers 9 cycles in place of 16, and a selector whose served
+  class is never updated. Each now has a test: every credit bit is added on
+  every port, the rotation over a partition's beams is checked at full rate
+  and on spaced credits, every partition must sleep after traffic with a
+  burst allowance of 12,288 bytes, descriptors 2 to 16 cycles apart must
+  find the wake request still held, and the same-class activation check
+  runs on all 64 beams. No survivor of that draw remains.
 
-  - power only: one beam's settled flag compared against a floor with bit
-    25 held at 1, which differs only for a burst allowance of 16,384 bytes
-    or more and then keeps partition 0 from sleeping;
-  - latency only: the wake request of partition 1 lingering 9 cycles in
-    place of 16 after its last reason, so that a descriptor that follows
-    within that gap waits for a new round trip;
-  - seen only on some beams: the served class of one beam's selector not
-    updated. The activation subtest, which catches it, runs on eight beams,
-    and the class pairs on every beam catch it on three of 64 only. It sits
-    on beam 23, which is on neither list.
+* A fourth draw (seed 4) left two faults in the partition that the bench
+  could have seen: the top bit of the tag multiplier's low product lost,
+  which needs an inverse weight above 33,825, and bit 9 of the tag that the
+  sweep compares lost, which needs tags within 512 of the virtual time. A
+  class-order subtest with light, equal weights and with the heaviest
+  weights catches both. Five survivors remain, two in the partition and
+  three at the top:
+
+  - equal in behaviour: the wake controller's quiet count with bit 4 held
+    at 1 while it counts (it runs 17, 18 to 31 and 16, and closes the gate
+    in the same cycle as the count from 1 to 16 does), and the reset of the
+    tag calculator's held-charge flag left out (it follows a flag that is
+    cleared in the first cycle of a reset);
+  - a choice among free lists: the spill choice taking list 1 while it is
+    being refilled, and the spill request testing the wrong list. Each holds
+    a spill back by one cycle;
+  - a fraction of a byte: bit 6 of one beam's capacity lost in the shaper's
+    clamp test, so that a clamp can leave up to 1/64 byte more credit than
+    the floor allows. Only a model that follows the shaper's fractions cycle
+    by cycle could see it, and the bench bounds the shaping instead.

@@ -22,10 +22,10 @@ partition's timing views among them. The layouts that it built are those of
 `final-4` (partition) and `top-route-5` (top), netlists, SPEF and views alike,
 byte for byte, as were those of the first such run (`signoff-full-1`, commit
 042ff8b), so the figures below, each of which names the run that made it,
-hold for commit b452216. Since then, the bench has gained four subtests and
+hold for commit b452216. Since then, the bench has gained nine subtests and
 wider checks in two others. Sign-off's bench, coverage, gate-level and mutant
-checks passed with them at both levels, for three draws of mutants
-(`review-2`, `review-3`). The runs are recorded in `runs/`, where `runs.csv`
+checks passed with them at both levels, for four draws of mutants
+(`review-2` to `review-4`). The runs are recorded in `runs/`, where `runs.csv`
 gives the commit of each run's RTL. The RTL is frozen at commit 0b6518a.
 
 ## Targets and results
@@ -49,7 +49,7 @@ gives the commit of each run's RTL. The RTL is frozen at commit 0b6518a.
 | Standard-cell idle power | at most 15% of full load | partition 2.18% (0.210 of 9.620 mW); whole design 6.37% (5.587 of 87.730 mW) | checks-4, checks-5 |
 | Hold cells at the SRAM inputs | about 2,000 budgeted | 78 (460 in all), hold at FF +13.3 ps | final-3, signoff-part-4 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; whole design 100% and 99.8% | signoff-part-4, signoff-top-5 |
-| Mutants | 26 of 30, 14 of 20 in control | partition 26 and 18; top 27 and 20, also with the bench of commit 5ff90fb; second draw, partition 29 and 15, top 28 and 18; third draw, partition 30 and 20, top 29 and 18 | signoff-part-4, signoff-top-5, review-3 |
+| Mutants | 26 of 30, 14 of 20 in control | partition 26 and 18; top 27 and 20, also with the bench of commit ee36c4f; with that bench, second draw, partition 29 and 15, top 28 and 20; third draw, partition 30 and 20, top 30 and 20; fourth draw, partition 29 and 19, top 28 and 19 | signoff-part-4, signoff-top-5, review-4 |
 
 Paths through the SRAMs, and their power and drop, rest on the kit's
 typical-only SRAM views and the specification's assumed SRAM power, so they
