@@ -1,5 +1,5 @@
-review-4: tests for the survivors of the second and third draws, and a fourth draw
-==================================================================================
+review-4: tests for survivors of earlier draws, a fourth draw and a fourth DRC sample
+=====================================================================================
 
 What was run
 ------------
@@ -120,5 +120,23 @@ again, and no port shows the difference.
 The bench's eleven runs take 35.8 s in all without load (``make bench`` at commit ee36c4f), against sign-off's
 limit of 40. The power test now runs 38,855 cycles in place of 30,149, the shaping test 184,621 in place of
 172,506, and the selection test 77,831 in place of 46,633.
+
+A fourth sample of DRC windows
+------------------------------
+
+Both levels were also run with ``--only drc --seed 4`` on the same layouts:
+
+::
+
+  sched_part    PASS  drc          3 of 3 items passed, 216 s
+                        note: the deck ran on 36 of the die's 150 windows; --seed draws others
+  rideau_sched  PASS  drc          3 of 3 items passed, 2152 s
+                        note: the deck ran on 309 of the die's 1541 windows; --seed draws others
+
+Neither level has a marker outside the rules that stock blocks break. Counted by the window files of the four
+samples, they covered 82 of the partition's 150 windows and about 710 of the top's 1,541 (71 and 595 after
+three).
+
+``make ci`` passed in a clean clone of commit 118e4c9 (6 of 6 steps, 17 minutes).
 
 Not run here: the sign-off checks other than those named, which stand from ``signoff-full-2``.

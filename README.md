@@ -75,7 +75,9 @@ Closed, as far as it was run:
 - the specification, the interface note, the review of the plan with a test
   or run for every case, and both protocol models (`make model`);
 - `make signoff` from a clean checkout, in one go (`signoff-full-1`, `signoff-full-2`);
-- `make ci` passed in clean clones of commits 5215e47, 84bb17f, 6dc64c9, e2350d8 and f1f3863 (6 of 6 steps, 33 minutes for the first two, 19 for the third and 17 for the last two).
+- `make ci` passed in clean clones of commits 5215e47, 84bb17f, 6dc64c9,
+  e2350d8, f1f3863 and 118e4c9 (6 of 6 steps, 33 minutes for the first two,
+  19 for the third and 17 for the last three).
 
 Nothing stands on the pending list.
 
@@ -86,13 +88,14 @@ Known weaknesses, beside those in the plan (section Known weaknesses):
   flow nor sign-off analyses crosstalk on the wires over the partitions.
 - Sign-off's DRC draws a sample of windows at each level (36 of 150 in the
   partition, 309 of 1,541 at the top), so a fault inside the partition can
-  first show at the top, as M4.W.3 did in `signoff-top-2`. Two more samples
-  at each level were clean as well (`review-1`, `review-3`). Together the
-  three covered 71 of the partition's 150 windows and about 595 of the top's
-  1,541.
+  first show at the top, as M4.W.3 did in `signoff-top-2`. Three more
+  samples at each level were clean as well (`review-1`, `review-3`,
+  `review-4`). Together the four covered 82 of the partition's 150 windows
+  and about 710 of the top's 1,541.
 - The top's hold at `scan_in[9]` keeps 5.4 ps in flat timing, the least of
   any class.
-- CI took 17 minutes in clean clones of commits e2350d8 and f1f3863, against an aim of 20, and 33 minutes before commit 6dc64c9.
+- CI took 17 minutes in clean clones of commits e2350d8, f1f3863 and
+  118e4c9, against an aim of 20, and 33 minutes before commit 6dc64c9.
 - The whole design's idle-power check takes about 50 minutes (53 in
   `signoff-full-2`), most of it in the two power reports.
 
