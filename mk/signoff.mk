@@ -32,10 +32,13 @@ $(addprefix signoff-step-,$(OWN_CHECKS)): signoff-step-%:
 	$(MAKE) --no-print-directory $*
 
 # Only SIGNOFF PASS passes a level: OPEN, with its misses on the pending list, counts as a failed step here.
+# SIGNOFF_RUN_FLAGS=--release applies the release bars, under which a pending item fails too.
+SIGNOFF_RUN_FLAGS ?=
+
 signoff-step-part:
-	signoff run signoff/sched_part.toml --out $(SIGNOFF_OUT)/sched_part | tee $(SIGNOFF_OUT)/sched_part.txt
+	signoff run signoff/sched_part.toml $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/sched_part | tee $(SIGNOFF_OUT)/sched_part.txt
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/sched_part.txt
 
 signoff-step-top:
-	signoff run signoff/rideau_sched.toml --out $(SIGNOFF_OUT)/rideau_sched | tee $(SIGNOFF_OUT)/rideau_sched.txt
+	signoff run signoff/rideau_sched.toml $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/rideau_sched | tee $(SIGNOFF_OUT)/rideau_sched.txt
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/rideau_sched.txt
