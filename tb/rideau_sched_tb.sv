@@ -913,7 +913,8 @@ module rideau_sched_tb;
   endfunction
 
   // BRING-UP
-  task automatic bring_up(int occ_cap = 128, int burst = 4096, int release_parity = -1);
+  task automatic bring_up(int occ_cap = 128, int burst = 4096, int release_parity = -1,
+                          int efficiency = FULL_EFFICIENCY);
     random_on = 0;
     directed.delete();
     for (int n = 0; n < NUM_GATEWAYS; n++)
@@ -928,7 +929,8 @@ module rideau_sched_tb;
       apb_write_ok(ADDR_OCC_CAP, occ_cap);
     if (burst != 4096)
       apb_write_ok(ADDR_BURST, burst);
-    apb_write_ok(addr_efficiency(0), FULL_EFFICIENCY);
+    if (efficiency != 0)
+      apb_write_ok(addr_efficiency(0), efficiency);
     program_rates(FULL_RATE);
     commit_known();
   endtask
@@ -1601,17 +1603,19 @@ module rideau_sched_tb;
     // Capacity 0 keeps D_b where the services leave it. On alternate beams
     // the lengths reach exactly 0, where one more descriptor leaves, or
     // 256 bytes above it, where none does. Above 0 no descriptor leaves later.
+    // Each pass starts from a core reset with no capacity committed, so that
+    // D_b starts from its reset value and not from a clamp to the floor.
     begin_subtest("shaping_eligible_at_zero_every_beam");
-    apb_write_ok(addr_efficiency(0), 0);
-    commit_known();
     for (int pass = 0; pass < 2; pass++) begin
       if (pass == 1) begin
         apb_write_ok(addr_efficiency(0), FULL_EFFICIENCY);
         commit_known();
         wait_drained();
-        wait_cycles(300);
-        apb_write_ok(addr_efficiency(0), 0);
-        commit_known();
+      end
+      bring_up(128, 4096, -1, 0);
+      for (int n = 0; n < NUM_GATEWAYS; n++) begin
+        set_gateway(n, GATEWAY_SINK);
+        load_credits(n, LONE_CREDITS);
       end
       charge_to_zero(pass);
     end
@@ -1939,12 +1943,20 @@ module rideau_sched_tb;
     // issue. In each of eight frames, one beam of every partition is updated
     // in consecutive cycles and the strobe comes one cycle later than in the
     // frame before, so that the commit meets the updates in the multiplier at
-    // a different step in each frame. Every beam's update applies at a strobe.
+    // a different step in each frame. Then every beam is updated at once, so
+    // that the sweep sends 64 recomputations through the multiplier in
+    // consecutive cycles, and strobes come during that stream. Odd beams have
+    // half the symbol rate, so that a commit that lets one beam's result take
+    // its neighbour's shows in a rate. Every beam's update applies at a strobe.
     begin_subtest("commit_acm_above_128_bytes_across_commits");
     begin
       longint bytes_start[NUM_BEAMS];
       longint window_start;
+      int     all_beams[$];
       bring_up();
+      for (int b = 1; b < NUM_BEAMS; b += 2)
+        apb_write_ok(addr_rate(b), 16'h8000);
+      commit_known();
       apb_write_ok(addr_efficiency(5), 16'h9000);
       open_gateways();
       registers.capacity_commits = -1;
@@ -1961,6 +1973,16 @@ module rideau_sched_tb;
         join
         wait_cycles(200);
       end
+      for (int b = 0; b < NUM_BEAMS; b++)
+        all_beams.push_back(b);
+      fork
+        acm_burst(all_beams, 5);
+        for (int i = 0; i < 4; i++) begin
+          wait_cycles(40);
+          strobe_only();
+        end
+      join
+      wait_cycles(200);
       strobe_only();
       wait_cycles(40);
       for (int b = 0; b < NUM_BEAMS; b++)
@@ -1978,6 +2000,57 @@ module rideau_sched_tb;
         traffic_off();
         wait_drained();
       end
+    end
+    end_subtest();
+
+    // ACM updates every 16 cycles while a software commit loads the
+    // partitions. An update that lands after the load has passed its beam is
+    // recomputed after the commit and applied at a later strobe, so every
+    // updated beam ends at the capacity of its new MODCOD.
+    begin_subtest("commit_acm_during_load");
+    begin
+      longint    bytes_start[NUM_BEAMS];
+      longint    window_start;
+      bit [63:0] acm_mask = '0;
+      int        acm_list[$];
+      longint    sample_edge;
+      apb_write_ok(addr_efficiency(0), 16'h0100);
+      apb_write_ok(addr_efficiency(1), 16'h4000);
+      for (int i = 0; i < 16; i++) begin
+        acm_mask[4 * i + 2] = 1'b1;
+        acm_list.push_back(4 * i + 2);
+      end
+      acm_burst(acm_list, 0);
+      for (int i = 0; i < 2; i++) begin
+        wait_cycles(150);
+        strobe_only();
+      end
+      wait_cycles(40);
+      foreach (acm_list[i])
+        settle_capacity(acm_list[i], registers.capacity_active(acm_list[i]));
+      traffic_on(acm_mask, 1000, 64, 1500, 0, 0, 16);
+      wait_cycles(200);
+      apb_write_ok(ADDR_CTRL, 1);
+      foreach (acm_list[i]) begin
+        acm_updates(acm_list[i], 1);
+        wait_cycles(14);
+      end
+      wait_commit_ready();
+      strobe(sample_edge);
+      model.apply_commit(sample_edge + COMMIT_DELAY);
+      for (int i = 0; i < 2; i++) begin
+        wait_cycles(150);
+        strobe_only();
+      end
+      wait_cycles(40);
+      foreach (acm_list[i])
+        settle_capacity(acm_list[i], registers.capacity_active(acm_list[i]));
+      model.snapshot_bytes(bytes_start);
+      window_start = cycle;
+      wait_cycles(3000);
+      check_rate_floor(acm_mask, bytes_start, cycle - window_start, "beams updated during a load");
+      traffic_off();
+      wait_drained();
     end
     end_subtest();
   endtask
@@ -2372,6 +2445,57 @@ module rideau_sched_tb;
       for (int n = 0; n < NUM_GATEWAYS; n++)
         load_credits(n, 20);
       wait_drained();
+    end
+    end_subtest();
+
+    // Two loads of 255 credits on each port in a row, the second while
+    // grants use up the first. A load that meets a grant must saturate the
+    // counter at 255 rather than wrap, so every port sends more than 255.
+    begin_subtest("registers_credit_load_beside_grants");
+    begin
+      longint departed_before[NUM_GATEWAYS];
+      program_rates(FULL_RATE);
+      commit_known();
+      stall_gateways();
+      for (int i = 0; i < 40; i++)
+        for (int b = 0; b < NUM_BEAMS; b++)
+          send(b, i % registers.num_classes, random_range(64, 256), 1);
+      wait_sent(20000);
+      wait_cycles(100);
+      for (int n = 0; n < NUM_GATEWAYS; n++)
+        departed_before[n] = model.port_departed[n];
+      for (int n = 0; n < NUM_GATEWAYS; n++) begin
+        load_credits(n, 255);
+        load_credits(n, 255);
+      end
+      wait_quiet();
+      for (int n = 0; n < NUM_GATEWAYS; n++) begin
+        longint sent = model.port_departed[n] - departed_before[n];
+        if (sent <= 255 || sent > 510)
+          fail($sformatf("gateway %0d sent %0d descriptors on two loads of 255 credits, expected 256 to 510", n,
+                         sent));
+      end
+      release_gateways();
+      wait_drained();
+    end
+    end_subtest();
+
+    // A commit copies every beam's own shadow map and rate to its active
+    // registers. Each beam gets a rate of its own and a gateway other than
+    // its reset one, and all 128 active registers are read back.
+    begin_subtest("registers_active_after_commit");
+    begin
+      int address_list[$];
+      for (int b = 0; b < NUM_BEAMS; b++) begin
+        apb_write_ok(addr_map(b), (b / 16 + 1 + b % 3) % NUM_GATEWAYS);
+        apb_write_ok(addr_rate(b), 16'(16'h0403 * (b + 1)));
+      end
+      commit_known();
+      for (int b = 0; b < NUM_BEAMS; b++) begin
+        address_list.push_back(addr_map_active(b));
+        address_list.push_back(addr_rate_active(b));
+      end
+      read_registers_back(address_list);
     end
     end_subtest();
   endtask
@@ -2867,21 +2991,23 @@ module rideau_sched_tb;
     // weights. An inverse weight of 8 on every class with lengths of 1 to 63
     // bytes keeps the tags within 504 of the virtual time, so that the sweep
     // compares them near it, and six descriptors a class carry the tags
-    // through values with bit 9 clear and set. Weights above 40,000 with
-    // lengths of 16 to 63 bytes reach the top bit of the multiplier's low
-    // product. Every queue of every beam is filled while the ports have no
-    // credit, so that all classes are backlogged when they open.
+    // through values with bit 9 clear and set. An inverse weight of 1 then
+    // brings head tags within one or two of each other, so that their low
+    // bits decide. Weights above 40,000 with lengths of 16 to 63 bytes reach
+    // the top bit of the multiplier's low product. Every queue of every beam
+    // is filled while the ports have no credit, so that all classes are
+    // backlogged when they open.
     begin_subtest("selection_close_and_heavy_tags");
     bring_up();
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
       for (int c = 0; c < MAX_CLASSES; c++)
-        weights[c] = round == 0 ? 8 : 65535 - 3000 * c;
+        weights[c] = round == 0 ? 8 : round == 1 ? 1 : 65535 - 3000 * c;
       program_weights(weights);
       commit_known();
       for (int i = 0; i < (round == 0 ? 6 : 3); i++)
         for (int c = 0; c < registers.num_classes; c++)
           for (int b = 0; b < NUM_BEAMS; b++)
-            send(b, c, round == 0 ? random_range(1, 63) : random_range(16, 63), 1);
+            send(b, c, round < 2 ? random_range(1, 63) : random_range(16, 63), 1);
       wait_sent();
       wait_cycles(ARRIVAL_BOUND + 20);
       drain_every_port();
@@ -3260,6 +3386,36 @@ module rideau_sched_tb;
         end
         if (most - fewest > 1)
           fail($sformatf("beams of partition %0d sent %0d to %0d descriptors on spaced credits", p, fewest, most));
+      end
+
+      // Only beam 3 and one of beams 5 to 7 of each partition backlogged: on
+      // spaced credits the two take turns, whichever beams lie between them.
+      // Each port is drained on exactly as many credits as it has
+      // descriptors, so that its counter is empty before the spaced credits.
+      for (int other = 5; other < 8; other++) begin
+        drain_every_port();
+        for (int i = 0; i < 6; i++)
+          for (int p = 0; p < NUM_PARTITIONS; p++) begin
+            send(8 * p + 3, random_below(registers.num_classes), random_range(64, 512), 1);
+            send(8 * p + other, random_below(registers.num_classes), random_range(64, 512), 1);
+          end
+        wait_sent();
+        wait_cycles(100);
+        for (int b = 0; b < NUM_BEAMS; b++)
+          beam_start[b] = model.beams[b].departures;
+        for (int i = 0; i < 16; i++) begin
+          for (int n = 0; n < NUM_GATEWAYS; n++)
+            pulse_credits(n, 1);
+          wait_cycles(16);
+        end
+        wait_cycles(100);
+        for (int p = 0; p < NUM_PARTITIONS; p++) begin
+          longint low_count = model.beams[8 * p + 3].departures - beam_start[8 * p + 3];
+          longint high_count = model.beams[8 * p + other].departures - beam_start[8 * p + other];
+          if (low_count - high_count > 1 || high_count - low_count > 1 || low_count + high_count == 0)
+            fail($sformatf("beams %0d and %0d sent %0d and %0d descriptors on spaced credits", 8 * p + 3,
+                           8 * p + other, low_count, high_count));
+        end
       end
       release_gateways();
       wait_drained();
