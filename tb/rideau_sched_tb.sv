@@ -1424,16 +1424,16 @@ module rideau_sched_tb;
               "the lone beams to drain")
   endtask
 
-  // Every beam starts at its floor of -4,096 bytes with capacity 0. Three
-  // lengths take D_b to exactly 0 and a one-byte descriptor then leaves it
-  // just above, or two lengths take it to +256 bytes.
-  task automatic charge_to_zero(int pass);
+  // Every beam starts at -4,096 bytes with capacity 0. Three lengths take
+  // D_b to exactly 0 and a one-byte descriptor then leaves it just above, or
+  // two lengths take it to +256 bytes.
+  task automatic charge_to_zero(bit to_zero);
     longint due[NUM_BEAMS];
     for (int b = 0; b < NUM_BEAMS; b++) begin
       int c = b % registers.num_classes;
       due[b] = model.beams[b].departures + 2;
       send(b, c, 1000 + b, 1);
-      if ((b + pass) % 2 == 0) begin
+      if (to_zero) begin
         send(b, c, 1500, 1);
         send(b, c, 1596 - b, 1);
         send(b, c, 1, 1);
@@ -1447,7 +1447,7 @@ module rideau_sched_tb;
     `WAIT_FOR(model.outstanding_total() <= NUM_BEAMS, 4000, "the charges to reach the ports")
     wait_cycles(600);
     for (int b = 0; b < NUM_BEAMS; b++) begin
-      string level = (b + pass) % 2 == 0 ? "0" : "+256 bytes";
+      string level = to_zero ? "0" : "+256 bytes";
       if (model.beams[b].departures < due[b])
         fail($sformatf("beam %0d did not send at a credit difference of %s", b, level));
       else if (model.beams[b].departures > due[b] || model.beams[b].outstanding() != 1)
@@ -1600,25 +1600,24 @@ module rideau_sched_tb;
     measure_lone_beams(lone_rate_clear);
     end_subtest();
 
-    // Capacity 0 keeps D_b where the services leave it. On alternate beams
-    // the lengths reach exactly 0, where one more descriptor leaves, or
-    // 256 bytes above it, where none does. Above 0 no descriptor leaves later.
-    // Each pass starts from a core reset with no capacity committed, so that
-    // D_b starts from its reset value and not from a clamp to the floor.
+    // Capacity 0 keeps D_b where the services leave it. From a core reset,
+    // with no capacity committed, every beam's lengths reach exactly 0, where
+    // one more descriptor leaves. From the floor that a clamp leaves, they
+    // reach 256 bytes above it, where none does. Above 0 no descriptor
+    // leaves later.
     begin_subtest("shaping_eligible_at_zero_every_beam");
-    for (int pass = 0; pass < 2; pass++) begin
-      if (pass == 1) begin
-        apb_write_ok(addr_efficiency(0), FULL_EFFICIENCY);
-        commit_known();
-        wait_drained();
-      end
-      bring_up(128, 4096, -1, 0);
-      for (int n = 0; n < NUM_GATEWAYS; n++) begin
-        set_gateway(n, GATEWAY_SINK);
-        load_credits(n, LONE_CREDITS);
-      end
-      charge_to_zero(pass);
+    bring_up(128, 4096, -1, 0);
+    for (int n = 0; n < NUM_GATEWAYS; n++) begin
+      set_gateway(n, GATEWAY_SINK);
+      load_credits(n, LONE_CREDITS);
     end
+    charge_to_zero(1);
+    apb_write_ok(addr_efficiency(0), FULL_EFFICIENCY);
+    commit_known();
+    wait_drained();
+    apb_write_ok(addr_efficiency(0), 0);
+    commit_known();
+    charge_to_zero(0);
     end_subtest();
 
     // Every beam but one on each port holds a descriptor that may not leave,
@@ -1945,19 +1944,17 @@ module rideau_sched_tb;
     // frame before, so that the commit meets the updates in the multiplier at
     // a different step in each frame. Then every beam is updated at once, so
     // that the sweep sends 64 recomputations through the multiplier in
-    // consecutive cycles, and strobes come during that stream. Odd beams have
-    // half the symbol rate, so that a commit that lets one beam's result take
-    // its neighbour's shows in a rate. Every beam's update applies at a strobe.
+    // consecutive cycles, and strobes come during that stream. Odd beams then
+    // take a MODCOD of half the efficiency, so that a commit that lets one
+    // beam's result take its neighbour's shows in a rate. Every beam's update
+    // applies at a strobe.
     begin_subtest("commit_acm_above_128_bytes_across_commits");
     begin
       longint bytes_start[NUM_BEAMS];
       longint window_start;
-      int     all_beams[$];
       bring_up();
-      for (int b = 1; b < NUM_BEAMS; b += 2)
-        apb_write_ok(addr_rate(b), 16'h8000);
-      commit_known();
       apb_write_ok(addr_efficiency(5), 16'h9000);
+      apb_write_ok(addr_efficiency(6), 16'h4800);
       open_gateways();
       registers.capacity_commits = -1;
       for (int frame = 0; frame < 8; frame++) begin
@@ -1973,10 +1970,20 @@ module rideau_sched_tb;
         join
         wait_cycles(200);
       end
-      for (int b = 0; b < NUM_BEAMS; b++)
-        all_beams.push_back(b);
       fork
-        acm_burst(all_beams, 5);
+        begin
+          @(tick);
+          #(INPUT_HOLD_NS) acm_valid = 1'b1;
+          for (int b = 0; b < NUM_BEAMS; b++) begin
+            acm_beam = 6'(b);
+            acm_modcod = 6'(5 + b % 2);
+            @(tick);
+            #(INPUT_HOLD_NS);
+          end
+          acm_valid = 1'b0;
+          for (int b = 0; b < NUM_BEAMS; b++)
+            model.acm_update(b, 5 + b % 2);
+        end
         for (int i = 0; i < 4; i++) begin
           wait_cycles(40);
           strobe_only();
