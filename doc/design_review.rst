@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who were given only the requirements and the plan. Each fault below was
 shown with a concrete failing case. The plan was then fixed, and each fix is
 covered by a test or a run. A second set of cases, found later by reading the
-plan and the requirements, and the faults found while writing the
-specification, are in the same table.
+plan and the requirements, the faults found while writing the
+specification, and one found later by a probe of the bench, are in the same
+table.
 
 Severity is high where descriptors are lost, duplicated or reordered, or a
 required rate or latency is missed, medium where the service is unfair or
@@ -217,3 +218,16 @@ stalls without loss, and low where only margin is at stake.
        least eight beams, and the required rates hold.
      - Partition unit bench, departures per cycle against backlogged beams;
        bench ``workload``
+   * - R-24
+     - A partition does not know its index, so until the first commit after
+       a core reset its active map gives gateway 0 to all its beams, while
+       ``MAP_ACTIVE`` reads the top's reset map. With capacity 0 a beam is
+       still eligible for its burst allowance, so a descriptor accepted
+       before that commit leaves on gateway 0 once the port has credit.
+     - medium
+     - Software commits once after every core reset before it loads any
+       gateway credit (interface note, sections Gateway ports and Partition
+       ports). Holding grants until the first commit waits for the next
+       change to the RTL.
+     - A probe in a copy of the bench (six descriptors of beams 20 and 40,
+       all on gateway 0); the bench's bring-up always commits first

@@ -202,7 +202,8 @@ Gateway ports
 Each gateway port carries at most one descriptor per cycle, and only while it
 has credit. The port's credit counter (8 bits) starts at 0 after a core reset.
 Software loads it by writing ``GW_CREDIT[N]`` with the number of free entries
-in the gateway's buffer, once that gateway has drained. Each ``gwN_credit``
+in the gateway's buffer, once that gateway has drained, and after the first
+commit that follows the reset (see `Partition ports`_). Each ``gwN_credit``
 pulse adds one, each descriptor sent takes one, and the count saturates at
 255. A pulse counts 2 cycles after it is sampled. The design never sends on a
 port with no credit.
@@ -336,7 +337,8 @@ cycle.
      - ``MAP_ACTIVE[b]``
      - RO
      - b / 16
-     - [1:0] gateway of beam b as committed
+     - [1:0] gateway of beam b as committed; the partitions use gateway 0 until the first commit after a
+       core reset (see `Partition ports`_)
    * - 0x300 + 4b
      - ``RATE[b]``
      - RW shadow
@@ -483,6 +485,10 @@ Partition configuration addresses:
 
 Other addresses are ignored. After a reset every shadow and active register
 of a partition holds 0, except the cap (128), the burst allowance (4096) and
-the inverse weights (256). A partition does not know its own index, so its
-map differs from the top's reset map until the first commit. This has no
-effect, because every capacity is 0 until then and no beam is eligible.
+the inverse weights (256). A partition does not know its own index, so until
+the first commit its active map gives gateway 0 to all its beams, while
+``MAP_ACTIVE`` reads the top's reset map. With capacity 0 each beam is still
+eligible for its first 4,096 bytes. A descriptor accepted before the first
+commit can therefore leave on gateway 0 whatever ``MAP_ACTIVE`` reads, if
+gateway 0 has credit. Software must commit once after every core reset
+before it loads any gateway credit, as `Gateway ports`_ requires.

@@ -215,7 +215,9 @@ commit sampled in ``n`` copies every shadow register to its active register
 so that all hold the new values from ``n+1``. A commit and a write in the
 same cycle are not allowed; the commit would copy the older shadow value.
 The partition does not know its index, so its gateway registers reset to 0.
-The top loads the map of every partition after a core reset.
+The top loads the map of every partition at the first commit after a core
+reset. Until then every beam of a partition is on gateway 0 (see Known
+weaknesses).
 
 Clock gating and wake control
 -----------------------------
@@ -1757,3 +1759,40 @@ Known weaknesses
     clamp test, so that a clamp can leave up to 1/64 byte more credit than
     the floor allows. Only a model that follows the shaper's fractions cycle
     by cycle could see it, and the bench bounds the shaping instead.
+
+* A fifth and a sixth draw (seeds 5 and 6) each caught only 24 of 30 at the
+  top, below the bar of 85%, and left nine faults that the bench could have
+  seen. Six now have a test: every committed map and rate is read back, the
+  credit counter must saturate when a load meets a grant, the credit
+  difference is taken to exactly 0 from its reset value, the grant rotation is
+  tried with two backlogged beams far apart, ACM updates arrive during a
+  software load, and the class order is tried with an inverse weight of 1.
+  The other three survive:
+
+  - the race of a dequeue with a pending late link (R-14) is reached by chance
+    only, and the empty-pool subtest runs in partition 2 alone, so a late link
+    that records a wrong queue in partition 3 or 6, or a dequeue in partition
+    0 that ignores the pending link, goes unseen. Using up the pool of every
+    partition at once reached the race in six partitions of eight and cost
+    13,000 cycles, and was not kept. A directed case for each partition that
+    sweeps the offset between the freed slot and the grant is the fix;
+  - a commit that lets one beam's recomputation take its neighbour's low byte
+    product gives that beam an error of at most one byte a tick. A burst of
+    recomputations with strobes during it catches the same fault in both byte
+    products, but no bound of the bench sees one byte a tick.
+
+  Of the rest, the low byte product's low bits never reach the capacity, a
+  spill beside a late link to the same bank cannot happen (a link needs an
+  empty pool, a spill a full cache), and the others are reset values that
+  follow a flop cleared in the first cycle of a reset, choices among free
+  lists, cycles that the specification leaves free, or power only.
+
+* Until the first commit after a core reset, each partition's active map gives
+  gateway 0 to all its beams while ``MAP_ACTIVE`` reads the top's reset map,
+  and a beam with capacity 0 is still eligible for its first 4,096 bytes. A
+  probe in a copy of the bench sent three descriptors each for beams 20 and 40
+  before any commit, with credit on every port, and all six left on gateway 0.
+  The interface note now requires one commit after every core reset before any
+  gateway credit is loaded, which the bench's bring-up always does. Holding
+  grants in the egress allocator until the first commit would remove the rule.
+  It waits for the next change to the RTL, which is frozen and signed off.
