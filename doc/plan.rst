@@ -1781,6 +1781,14 @@ Known weaknesses
     recomputations with strobes during it catches the same fault in both byte
     products, but no bound of the bench sees one byte a tick.
 
+  The second draw's fault in the top bit of the multiplier's capacity
+  register, on its hold path, survives again with these changes. It shows
+  only when a commit stalls the pipeline in the cycle after a result of 128
+  bytes a tick or more, which the commit subtest's frames hit by their
+  timing against the free-running sweep, and one more register write ahead
+  of them moved that timing. A frame for each phase of the sweep would make
+  the catch certain.
+
   Of the rest, the low byte product's low bits never reach the capacity, a
   spill beside a late link to the same bank cannot happen (a link needs an
   empty pool, a spill a full cache), and the others are reset values that

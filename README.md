@@ -12,21 +12,26 @@ vertical spine, and a top level, `rideau_sched`.
 
 ![Top level rideau_sched, routed: eight partitions in four mirrored pairs along the spine, placement density shown](doc/images/rideau_sched.png)
 
-**Status: both levels are signed off.** `make signoff`, in a clean clone of
-commit b452216, rebuilt both levels from the RTL to GDS and passed all 13 of
-its steps in 2 hours 26 minutes (run `signoff-full-2`): SIGNOFF PASS for the
+**Status: both levels are signed off.** `make signoff` with sign-off's
+release bars (`SIGNOFF_RUN_FLAGS=--release`), in a clean clone of commit
+4c4476d, rebuilt both levels from the RTL to GDS and passed all 13 of its
+steps in 2 hours 42 minutes (run `signoff-full-3`): SIGNOFF PASS for the
 partition in both modes, SIGNOFF PASS for the top with its eight placed
 copies, flat timing at all eight placements, and every own check, the idle
 power of a partition and of the whole design and the corners of the
 partition's timing views among them. The layouts that it built are those of
 `final-4` (partition) and `top-route-5` (top), netlists, SPEF and views alike,
-byte for byte, as were those of the first such run (`signoff-full-1`, commit
-042ff8b), so the figures below, each of which names the run that made it,
-hold for commit b452216. Since then, the bench has gained nine subtests and
-wider checks in two others. Sign-off's bench, coverage, gate-level and mutant
-checks passed with them at both levels, for four draws of mutants
-(`review-2` to `review-4`). The runs are recorded in `runs/`, where `runs.csv`
-gives the commit of each run's RTL. The RTL is frozen at commit 0b6518a.
+byte for byte, as were those of the two earlier such runs (`signoff-full-1`
+and `signoff-full-2`), so the figures below, each of which names the run that
+made it, hold for commit 4c4476d. Since then, the bench has gained three
+subtests and wider checks in four others, for survivors of two more draws of
+mutants, and the interface note a rule found by a probe: software commits once
+after a core reset before it loads any gateway credit (see the known
+weaknesses below).
+Sign-off's bench, coverage, gate-level and mutant checks passed with that bench
+at both levels (`review-5`). The runs are recorded in `runs/`, where
+`runs.csv` gives the commit of each run's RTL. The RTL is frozen at commit
+0b6518a.
 
 ## Targets and results
 
@@ -49,7 +54,7 @@ gives the commit of each run's RTL. The RTL is frozen at commit 0b6518a.
 | Standard-cell idle power | at most 15% of full load | partition 2.18% (0.210 of 9.620 mW); whole design 6.37% (5.587 of 87.730 mW) | checks-4, checks-5 |
 | Hold cells at the SRAM inputs | about 2,000 budgeted | 78 (460 in all), hold at FF +13.3 ps | final-3, signoff-part-4 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; whole design 100% and 99.8% | signoff-part-4, signoff-top-5 |
-| Mutants | 26 of 30, 14 of 20 in control | partition 26 and 18; top 27 and 20, also with the bench of commit ee36c4f; with that bench, second draw, partition 29 and 15, top 28 and 20; third draw, partition 30 and 20, top 30 and 20; fourth draw, partition 29 and 19, top 28 and 19 | signoff-part-4, signoff-top-5, review-4 |
+| Mutants | 26 of 30, 14 of 20 in control | first draw: partition 26 and 18, top 27 and 20, in signoff-full-3 and with the bench of commit 56ff805; with that bench, fifth draw, partition 29 and 17, top 26 and 16; sixth draw, partition 27 and 19, top 26 and 17; fourth draw, partition 29 and 19, top 28 and 19; second draw, partition 29 and 15, top 27 and 19; third draw (bench of commit ee36c4f), 30 and 20 at both levels | signoff-full-3, review-4, review-5 |
 
 Paths through the SRAMs, and their power and drop, rest on the kit's
 typical-only SRAM views and the specification's assumed SRAM power, so they
@@ -74,7 +79,8 @@ Closed, as far as it was run:
   levels;
 - the specification, the interface note, the review of the plan with a test
   or run for every case, and both protocol models (`make model`);
-- `make signoff` from a clean checkout, in one go (`signoff-full-1`, `signoff-full-2`);
+- `make signoff` from a clean checkout, in one go (`signoff-full-1`,
+  `signoff-full-2`), and with the release bars (`signoff-full-3`);
 - `make ci` passed in clean clones of commits 5215e47, 84bb17f, 6dc64c9,
   e2350d8, f1f3863 and 118e4c9 (6 of 6 steps, 33 minutes for the first two,
   19 for the third and 17 for the last three).
@@ -83,6 +89,19 @@ Nothing stands on the pending list.
 
 Known weaknesses, beside those in the plan (section Known weaknesses):
 
+- Until the first commit after a core reset, every partition sends all its
+  beams to gateway 0, while `MAP_ACTIVE` reads the reset map (review row
+  R-24, found by a probe in `review-5`). The interface note now requires a
+  commit before any gateway credit is loaded; the RTL fix, holding grants
+  until the first commit, waits for the next change to the frozen RTL.
+- The race of a dequeue with a pending late link is reached by chance only,
+  and the bench's empty-pool case runs in one partition, so three of
+  sign-off's mutants in the late link of other partitions survive
+  (`review-5`).
+- The top's second draw of mutants lost one catch with the bench of commit
+  56ff805 (27 of 30 against 28): a capacity bit cut only when a commit stalls
+  the multiplier right after a large result, which the commit subtest's
+  frames no longer hit (`review-5`).
 - The top is 22,623 cells at synthesis against an estimate of 18,000.
 - The router's repair against crosstalk is off at the top, and neither the
   flow nor sign-off analyses crosstalk on the wires over the partitions.
@@ -94,10 +113,15 @@ Known weaknesses, beside those in the plan (section Known weaknesses):
   and about 710 of the top's 1,541.
 - The top's hold at `scan_in[9]` keeps 5.4 ps in flat timing, the least of
   any class.
+- Sign-off counts the bench's eleven runs at 40 s at the top and 49 s in the
+  partition's run, over its advice of 40 s, which would keep the gate-level
+  and mutant checks short (`review-5`). On an idle machine they take about
+  38 s.
 - CI took 17 minutes in clean clones of commits e2350d8, f1f3863 and
   118e4c9, against an aim of 20, and 33 minutes before commit 6dc64c9.
-- The whole design's idle-power check takes about 50 minutes (53 in
-  `signoff-full-2`), most of it in the two power reports.
+- The whole design's idle-power check takes about 55 minutes (53 in
+  `signoff-full-2`, 57 in `signoff-full-3`), most of it in the two power
+  reports.
 
 ## Using the repository
 
@@ -105,7 +129,7 @@ Known weaknesses, beside those in the plan (section Known weaknesses):
 |---|---|
 | `make ci` | The landing checks: the lock, design, bench, mutant and coverage checks of sign-off at both levels, the partition flow through global placement with its own checks and the equivalence check, and sign-off's early checks on both levels. It ends with a count of steps passed and failed. |
 | `make` | Both levels to GDS, the partition's views, and the hand-off views gathered in `build/handoff` (GDS, LEF, Liberty, netlists, SPEF, SDC). |
-| `make signoff` | Both levels to GDS from the committed files, the sign-off command on the partition and then the top, and the project's own checks (flat timing, scan shift, four-state run, idle power, SLVT share, the partition views' corners, floorplan figures). It ends with a count of steps; only SIGNOFF PASS passes a level. |
+| `make signoff` | Both levels to GDS from the committed files, the sign-off command on the partition and then the top, and the project's own checks (flat timing, scan shift, four-state run, idle power, SLVT share, the partition views' corners, floorplan figures). It ends with a count of steps; only SIGNOFF PASS passes a level. `SIGNOFF_RUN_FLAGS=--release` applies the release bars. |
 | `make bench` | The eleven testbench runs in Verilator. |
 | `make sim-four-state`, `make sim-random` | The same runs in the simulator, in four states and from a random start. |
 | `make model` | The two Murphi models, outside CI. |
