@@ -82,8 +82,8 @@ Closed, as far as it was run:
 - `make signoff` from a clean checkout, in one go (`signoff-full-1`,
   `signoff-full-2`), and with the release bars (`signoff-full-3`);
 - `make ci` passed in clean clones of commits 5215e47, 84bb17f, 6dc64c9,
-  e2350d8, f1f3863 and 118e4c9 (6 of 6 steps, 33 minutes for the first two,
-  19 for the third and 17 for the last three).
+  e2350d8, f1f3863, 118e4c9 and 1692217 (6 of 6 steps, 33 minutes for the
+  first two, 19 for the third, 17 for the next three and 21 for the last).
 
 Nothing stands on the pending list.
 
@@ -117,8 +117,9 @@ Known weaknesses, beside those in the plan (section Known weaknesses):
   partition's run, over its advice of 40 s, which would keep the gate-level
   and mutant checks short (`review-5`). On an idle machine they take about
   38 s.
-- CI took 17 minutes in clean clones of commits e2350d8, f1f3863 and
-  118e4c9, against an aim of 20, and 33 minutes before commit 6dc64c9.
+- CI took 21 minutes in a clean clone of commit 1692217, over its aim of 20,
+  with the bench of `review-5`; it took 17 with the bench before it (commits
+  e2350d8, f1f3863 and 118e4c9).
 - The whole design's idle-power check takes about 55 minutes (53 in
   `signoff-full-2`, 57 in `signoff-full-3`), most of it in the two power
   reports.
