@@ -55,3 +55,7 @@ min = 3960
 [[goal]]
 figure = "bench_ingress_per_kcycle"  # classifier descriptors accepted, mixed beams
 min = 990
+
+[[goal]]
+figure = "die_area_um2"            # 224.316 x 665.82 um: eight partitions, 30.24 um spine, 10.26 um channels, 30.24 um end caps
+max = 149355

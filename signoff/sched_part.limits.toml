@@ -25,3 +25,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"            # 94.878 x 142.56 um: 52% starting utilization in a 1.5:1 core, frozen RTL
+max = 13526
