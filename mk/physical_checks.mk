@@ -80,6 +80,29 @@ slvt-share:
 	tclsh flow/checks/slvt_share.tcl $(PHYSICAL_CHECKS)/cell_mix_sched_part.rpt $(PHYSICAL_CHECKS)/cell_mix_rideau_sched.rpt
 
 # ------------------------------------------------------------------------------
+# CELL CLASSES
+# ------------------------------------------------------------------------------
+# Cells of each level's database by class (synthesis, taps, port, tree, repair and hold buffers, fill), found by
+# instance name and master against the level's synthesized netlist, and the whole design with eight copies. An
+# instance in no class or in two fails it. A measurement beside the checks, with no bar.
+.PHONY: cell-classes
+cell-classes:
+	$(call require,$(PART_RESULTS)/$(CHECK_PART_STAGE).odb $(TOP_RESULTS)/$(CHECK_TOP_STAGE).odb \
+	  $(PART_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v)
+	@mkdir -p $(PHYSICAL_CHECKS)
+	rm -f $(PHYSICAL_CHECKS)/cell_classes_sched_part.rpt $(PHYSICAL_CHECKS)/cell_classes_rideau_sched.rpt
+	$(PART_ORFS) LOG_DIR=$(abspath $(PHYSICAL_CHECKS)) run RUN_SCRIPT=$(abspath flow/checks/cell_classes.tcl) \
+	  RUN_LOG_NAME_STEM=cell_classes_sched_part CHECK_ODB=$(abspath $(PART_RESULTS)/$(CHECK_PART_STAGE).odb) \
+	  CHECK_NETLIST=$(abspath $(PART_RESULTS)/1_2_yosys.v) \
+	  CHECK_REPORT=$(abspath $(PHYSICAL_CHECKS)/cell_classes_sched_part.rpt) > /dev/null
+	$(TOP_ORFS) LOG_DIR=$(abspath $(PHYSICAL_CHECKS)) run RUN_SCRIPT=$(abspath flow/checks/cell_classes.tcl) \
+	  RUN_LOG_NAME_STEM=cell_classes_rideau_sched CHECK_ODB=$(abspath $(TOP_RESULTS)/$(CHECK_TOP_STAGE).odb) \
+	  CHECK_NETLIST=$(abspath $(TOP_RESULTS)/1_2_yosys.v) \
+	  CHECK_REPORT=$(abspath $(PHYSICAL_CHECKS)/cell_classes_rideau_sched.rpt) > /dev/null
+	tclsh flow/checks/cell_classes_table.tcl $(PHYSICAL_CHECKS)/cell_classes_sched_part.rpt \
+	  $(PHYSICAL_CHECKS)/cell_classes_rideau_sched.rpt
+
+# ------------------------------------------------------------------------------
 # FLOORPLAN FIGURES
 # ------------------------------------------------------------------------------
 # The partition's own floorplan and scan check, as CI runs it on the placement, here on a later database.
