@@ -218,10 +218,10 @@ equivalence-part: $(PART_CHECK_ODB)
 # ==============================================================================
 # PICTURES
 # ==============================================================================
-# Layout pictures for the documents, drawn by OpenROAD from the DEF of a level's last stage, without a window.
+# Layout pictures for the documents, without a window: the partition's placement density drawn by OpenROAD from the
+# DEF of its last stage, and the routed top drawn by KLayout from its GDS.
 PICTURE_EXE := /usr/local/bin/openroad
 PART_PICTURE_STAGE ?= 6_final
-TOP_PICTURE_STAGE ?= 6_final
 
 .PHONY: pictures
 pictures: doc/images/sched_part.png doc/images/rideau_sched.png
@@ -231,10 +231,15 @@ doc/images/sched_part.png: $(PART_RESULTS)/$(PART_PICTURE_STAGE).odb.def flow/pi
 	QT_QPA_PLATFORM=offscreen $(PART_ORFS) OPENROAD_EXE=$(PICTURE_EXE) run RUN_SCRIPT=$(abspath flow/picture.tcl) \
 	  RUN_LOG_NAME_STEM=picture PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_HEIGHT=500
 
-doc/images/rideau_sched.png: $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb.def flow/picture.tcl
+# The top as routed, drawn by KLayout from its GDS, which holds the partitions: cells, M2 to M7 and the outlines of
+# the die, the partitions and their SRAMs. The kit's SRAM cells are empty in the GDS, so their outlines come from
+# the partition's macro LEFs.
+LAYOUT_PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+doc/images/rideau_sched.png: $(TOP_RESULTS)/6_final.gds flow/layout_picture.py
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) OPENROAD_EXE=$(PICTURE_EXE) run RUN_SCRIPT=$(abspath flow/picture.tcl) \
-	  RUN_LOG_NAME_STEM=picture PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_HEIGHT=800
+	lefs="$$($(PART_ORFS) print-ADDITIONAL_LEFS | sed -n 's/^ADDITIONAL_LEFS: //p')"; \
+	test -n "$$lefs" || { echo "picture: no LEF of the partition's macros"; exit 1; }; \
+	$(LAYOUT_PICTURE_PYTHON) flow/layout_picture.py --gds $< $$(printf -- '--lef %s ' $$lefs) --output $@ --height 1500
 
 # The landing checks read the results folders of both levels, so they come last.
 include mk/ci.mk

@@ -10,7 +10,7 @@ the queues keep running. It is built in ASAP7 at 900 MHz as one partition,
 queue-state register file), placed eight times in four mirrored pairs along a
 vertical spine, and a top level, `rideau_sched`.
 
-![Top level rideau_sched, routed: eight partitions in four mirrored pairs along the spine, placement density shown](doc/images/rideau_sched.png)
+![Top level rideau_sched as routed in signoff-full-3, drawn from its GDS: eight partitions in four mirrored pairs beside the spine, with their SRAMs outlined in yellow, cells in grey, M4 to M7 in colour, and fill cells and the M8 and M9 mesh left out](doc/images/rideau_sched.png)
 
 **Status: both levels are signed off.** `make signoff` with sign-off's
 release bars (`SIGNOFF_RUN_FLAGS=--release`), in a clean clone of commit
