@@ -5,7 +5,7 @@
 # and then on the top (whose check of levels reads the partition's run), and then the project's own checks.
 # It goes on after a failure and ends with the count of steps; any failed step fails the target.
 SIGNOFF_OUT := $(BUILD)/signoff
-OWN_CHECKS := flat-timing slvt-share view-corners floorplan-part-final floorplan-top check-scan-part check-scan-top check-xcheck \
+OWN_CHECKS := flat-timing slvt-share cell-classes view-corners floorplan-part-final floorplan-top check-scan-part check-scan-top check-xcheck \
   check-idle-power-part check-idle-power-top
 SIGNOFF_STEPS := build part top $(OWN_CHECKS)
 
