@@ -99,5 +99,9 @@ export PRE_GLOBAL_ROUTE_TCL = tools/top_router.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/global_route_finish.tcl
 
+# VIEWS
+# The typical corner serves only the views that the chip team times the top by.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/sched_part_typical.lib
+
 # FINISH
 export PRE_FINAL_REPORT_TCL = flow/rideau_sched/final_report_prepare.tcl
