@@ -165,28 +165,6 @@ bumps: $(TOP_RESULTS)/2_floorplan.odb.def flow/rideau_sched/bumps.py
 	python3 flow/rideau_sched/bumps.py $< signoff/rideau_sched.bumps.toml
 
 # ==============================================================================
-# HAND-OFF VIEWS
-# ==============================================================================
-# Partition abstract, Liberty and GDS, the top's GDS, both levels' routed netlists and parasitics, and the
-# constraints by level and mode, gathered in one folder for chip integration.
-HANDOFF := $(BUILD)/handoff
-.DEFAULT_GOAL := handoff
-.PHONY: handoff
-handoff: $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/sched_part.lef $(TOP_RESULTS)/6_final.gds
-	@mkdir -p $(HANDOFF)/sched_part $(HANDOFF)/rideau_sched
-	cp $(PART_RESULTS)/6_final.gds $(HANDOFF)/sched_part/sched_part.gds
-	cp $(PART_VIEWS)/sched_part.lef $(PART_VIEWS)/sched_part_*.lib $(HANDOFF)/sched_part/
-	cp $(PART_RESULTS)/6_final.v $(HANDOFF)/sched_part/sched_part.v
-	cp $(PART_RESULTS)/6_final.spef $(HANDOFF)/sched_part/sched_part.spef
-	cp constraints/sched_part_*.sdc $(HANDOFF)/sched_part/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/rideau_sched/rideau_sched.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/rideau_sched/rideau_sched.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/rideau_sched/rideau_sched.spef
-	cp constraints/rideau_sched_*.sdc $(HANDOFF)/rideau_sched/
-	cat $(TOP_RESULTS)/6_final.v $(PART_RESULTS)/6_final.v > $(HANDOFF)/rideau_sched_flat.v
-	@ls -l $(HANDOFF) $(HANDOFF)/*
-
-# ==============================================================================
 # CI FLOW
 # ==============================================================================
 include tools/equivalence.mk
@@ -248,3 +226,6 @@ include mk/ci.mk
 include mk/physical_checks.mk
 include mk/checks.mk
 include mk/signoff.mk
+
+# The hand-off gathers the results of the flow and of the checks, so it comes last.
+include mk/handoff.mk

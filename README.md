@@ -129,8 +129,8 @@ Known weaknesses, beside those in the plan (section Known weaknesses):
 | Command | What it does |
 |---|---|
 | `make ci` | The landing checks: the lock, design, bench, mutant and coverage checks of sign-off at both levels, the partition flow through global placement with its own checks and the equivalence check, and sign-off's early checks on both levels. It ends with a count of steps passed and failed. |
-| `make` | Both levels to GDS, the partition's views, and the hand-off views gathered in `build/handoff` (GDS, LEF, Liberty, netlists, SPEF, SDC). |
-| `make signoff` | Both levels to GDS from the committed files, the sign-off command on the partition and then the top, and the project's own checks (flat timing, scan shift, four-state run, idle power, SLVT share, the partition views' corners, floorplan figures) and the count of placed cells by class. It ends with a count of steps; only SIGNOFF PASS passes a level. `SIGNOFF_RUN_FLAGS=--release` applies the release bars. |
+| `make` | Both levels to GDS with their abstracts and timing views at SS, TT and FF, the port budgets of both levels, and the idle-power checks if their reports are missing or older than the layouts, gathered in `build/handoff` (GDS, LEF, Liberty, netlists, SPEF, SDC, the whole design's netlist, budgets, idle-power reports) and each read back once. |
+| `make signoff` | Both levels to GDS from the committed files, the sign-off command on the partition and then the top, and the project's own checks (flat timing, scan shift, four-state run, idle power, SLVT share, the partition views' corners, floorplan figures), the count of placed cells by class, and last the hand-off. It ends with a count of steps; only SIGNOFF PASS passes a level. `SIGNOFF_RUN_FLAGS=--release` applies the release bars. |
 | `make bench` | The eleven testbench runs in Verilator. |
 | `make sim-four-state`, `make sim-random` | The same runs in the simulator, in four states and from a random start. |
 | `make model` | The two Murphi models, outside CI. |
