@@ -73,12 +73,15 @@ $(POWER_TOP_REPORT): $(TOP_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.odb
 # HAND-OFF FOLDER
 # ------------------------------------------------------------------------------
 # The whole design's netlist is the top's routed netlist followed by the partition's, so that its one sched_part
-# module serves all eight copies and the file links on its own.
+# module serves all eight copies and the file links on its own. The constraints go out as committed, and also as
+# the timing tool writes them back from the budget runs (*_resolved.sdc), because the committed ones source the
+# common file and the sign-off helper by their paths here.
 HANDOFF_PART := $(addprefix $(HANDOFF)/sched_part/sched_part,.gds .lef _slow.lib _typical.lib _fast.lib .v .spef \
-  _func.sdc _shift.sdc _common.sdc _budgets_func.rpt _budgets_shift.rpt _budgets_func_before.rpt \
-  _budgets_shift_before.rpt _idle_power.log)
+  _func.sdc _shift.sdc _common.sdc _func_resolved.sdc _shift_resolved.sdc _budgets_func.rpt _budgets_shift.rpt \
+  _budgets_func_before.rpt _budgets_shift_before.rpt _idle_power.log)
 HANDOFF_TOP := $(addprefix $(HANDOFF)/rideau_sched/rideau_sched,.gds .lef _slow.lib _typical.lib _fast.lib .v .spef \
-  _func.sdc _shift.sdc _common.sdc _budgets_func.rpt _budgets_shift.rpt _idle_power.log)
+  _func.sdc _shift.sdc _common.sdc _func_resolved.sdc _shift_resolved.sdc _budgets_func.rpt _budgets_shift.rpt \
+  _idle_power.log)
 HANDOFF_FILES := $(HANDOFF_PART) $(HANDOFF_TOP) $(HANDOFF)/rideau_sched_flat.v
 
 .PHONY: handoff handoff-read-back
@@ -92,6 +95,7 @@ handoff: $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/sched_part.lef $(TOP_RESULTS)
 	cp $(PART_RESULTS)/6_final.spef $(HANDOFF)/sched_part/sched_part.spef
 	cp constraints/sched_part_func.sdc constraints/sched_part_shift.sdc constraints/sched_part_common.sdc $(HANDOFF)/sched_part/
 	cp $(PART_BUDGETS) $(HANDOFF)/sched_part/
+	for mode in func shift; do cp $(BUDGETS)/sched_part_budgets_$$mode.sdc $(HANDOFF)/sched_part/sched_part_$${mode}_resolved.sdc; done
 	cp $(POWER_PART_REPORT) $(HANDOFF)/sched_part/sched_part_idle_power.log
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/rideau_sched/rideau_sched.gds
 	cp $(TOP_VIEWS)/rideau_sched.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/rideau_sched_$(corner).lib) $(HANDOFF)/rideau_sched/
@@ -99,6 +103,7 @@ handoff: $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/sched_part.lef $(TOP_RESULTS)
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/rideau_sched/rideau_sched.spef
 	cp constraints/rideau_sched_func.sdc constraints/rideau_sched_shift.sdc constraints/rideau_sched_common.sdc $(HANDOFF)/rideau_sched/
 	cp $(TOP_BUDGETS) $(HANDOFF)/rideau_sched/
+	for mode in func shift; do cp $(BUDGETS)/rideau_sched_budgets_$$mode.sdc $(HANDOFF)/rideau_sched/rideau_sched_$${mode}_resolved.sdc; done
 	cp $(POWER_TOP_REPORT) $(HANDOFF)/rideau_sched/rideau_sched_idle_power.log
 	cat $(TOP_RESULTS)/6_final.v $(PART_RESULTS)/6_final.v > $(HANDOFF)/rideau_sched_flat.v
 	$(MAKE) --no-print-directory handoff-read-back
