@@ -157,6 +157,30 @@ timing-top: $(TOP_RESULTS)/$(TOP_TIMING_STAGE).odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=timing_$(TOP_TIMING_STAGE) \
 	  REPORT_ODB=$(abspath $<) REPORT_PATHS=20 $(call timing_options,$(TOP_TIMING_STAGE))
 $(TOP_STAMPS)/synthesis: $(PART_VIEWS)/sched_part.lef
+
+# Exposure to crosstalk at the top: wire length by layer and region, the longest runs of two nets on neighbouring
+# tracks with their couplings, and each such net's driver and worst slacks, as extracted and with the couplings
+# doubled for setup and taken out for hold. It reads the routed layout and sign-off's parasitics, and starts no stage.
+CROSSTALK := $(BUILD)/crosstalk
+CROSSTALK_STAGE ?= 6_final
+CROSSTALK_RUNS ?= 30
+CROSSTALK_CORE_MARGIN := $(shell awk '$$2 == "CORE_MARGIN" { print $$4 }' $(TOP_CONFIG))
+CROSSTALK_PARASITICS ?= $(BUILD)/signoff/rideau_sched/parasitics
+CROSSTALK_INPUTS = $(TOP_RESULTS)/$(CROSSTALK_STAGE).odb $(TOP_RESULTS)/$(CROSSTALK_STAGE).odb.def \
+  $(PART_VIEWS)/sched_part.lef $(CROSSTALK_PARASITICS)/SS.spef $(CROSSTALK_PARASITICS)/FF.spef
+.PHONY: crosstalk-top
+crosstalk-top:
+	@for file in $(CROSSTALK_INPUTS); do test -f $$file || { echo "FAIL  missing input $$file"; exit 1; }; done
+	@cmp -s $(CROSSTALK_PARASITICS)/SS.spef $(CROSSTALK_PARASITICS)/FF.spef || { echo "FAIL  the corners' parasitics differ"; exit 1; }
+	@mkdir -p $(CROSSTALK)
+	python3 scripts/parallel_runs.py --def $(TOP_RESULTS)/$(CROSSTALK_STAGE).odb.def --abstract $(PART_VIEWS)/sched_part.lef \
+	  --block sched_part --core-margin $(CROSSTALK_CORE_MARGIN) --spef $(CROSSTALK_PARASITICS)/SS.spef --runs $(CROSSTALK_RUNS) \
+	  --report $(CROSSTALK)/parallel_runs.tsv --nets $(CROSSTALK)/nets.txt --clock-spef $(CROSSTALK)/clock_nets.spef
+	$(TOP_ORFS) LOG_DIR=$(abspath $(CROSSTALK)) run RUN_SCRIPT=$(abspath flow/crosstalk_timing.tcl) \
+	  RUN_LOG_NAME_STEM=crosstalk_timing CROSSTALK_ODB=$(abspath $(TOP_RESULTS)/$(CROSSTALK_STAGE).odb) \
+	  CROSSTALK_NETS=$(abspath $(CROSSTALK)/nets.txt) CROSSTALK_TIMING=$(abspath $(CROSSTALK)/net_timing.tsv) \
+	  CROSSTALK_SPEF_SLOW=$(abspath $(CROSSTALK_PARASITICS)/SS.spef) CROSSTALK_SPEF_FAST=$(abspath $(CROSSTALK_PARASITICS)/FF.spef) \
+	  CROSSTALK_CLOCK_SPEF=$(abspath $(CROSSTALK)/clock_nets.spef)
 $(eval $(call level_stages,rideau_sched,TOP))
 
 # The bump map of the IR-drop run comes from the top's M9 straps, and is committed with its generator.
