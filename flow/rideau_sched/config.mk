@@ -93,8 +93,10 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 25
 
 # GLOBAL ROUTE
-# The router's own repair settings for the top stand in their hook, ahead of global routing.
-export PRE_GLOBAL_ROUTE_TCL = tools/top_router.tcl
+# The router's own repair settings for the top stand in their hook, ahead of global routing, which the top's own
+# hook reads first. That hook then spaces the long nets of the paths that neighbours switching against them would
+# make miss setup.
+export PRE_GLOBAL_ROUTE_TCL = flow/rideau_sched/global_route_prepare.tcl
 # The stock repair after global routing bars the delay cells for hold as well, so the flow's own repair runs instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/global_route_finish.tcl
