@@ -26,6 +26,9 @@ Result
   couplings x2/x0: setup at slow wns -163.5 ps, tns -1311.8 ps, 34 endpoints below 0; hold at fast wns -0.8 ps
   PASS  electrical   13 of 13 items passed, 183 s
   PASS  slack        42 of 42 items passed, 184 s
+  PASS  routing      6 of 6 items passed, 687 s
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+  figures: wire_length_um=5.3874e+05 period_ns=1.111 setup_slack_ns=0.0675 hold_slack_ns=0.015124
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +72,9 @@ setup slack as extracted rose by 25 ps. It did not close the criterion. The wors
 ``configuration.lookup_index[4]`` to ``configuration.operand_value[4]``, is new at -163.5 ps, because the hook
 picks nets from estimated wires, and the repair after global routing adds buffered nets that it never sees. Hold
 with the couplings taken out moved from +0.6 to -0.8 ps, which is within the bound's own pessimism but is a miss
-of it. The layout has not passed the whole sign-off: only the slack, electrical and routing steps ran.
+of it. Sign-off's routing step held the 107 spaced nets to the LEF's spacing, not to their rule's, so it does
+not confirm their spacing. The layout has not passed the whole sign-off: only the slack, electrical and routing
+steps ran.
 
 What is left: picking the nets from the extracted couplings of a first route (or after the repair that follows
 global routing), stronger drivers in place of the BUFx2 on the worst paths, and a hold margin for the coupling.
