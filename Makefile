@@ -37,7 +37,7 @@ $$($(2)_STAMPS)/placement: FORCE
 $$($(2)_STAMPS)/clock_tree: FORCE
 	$$(call stage_stamp,CLOCK TREE,$$(or $$(wildcard flow/$(1)/clock_tree_*.tcl),flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl),$$($(2)_CONFIG))
 $$($(2)_STAMPS)/global_route: FORCE
-	$$(call stage_stamp,GLOBAL ROUTE,$$(wildcard flow/$(1)/global_route_prepare.tcl) $$($(2)_ROUTE_TOOL_FILES) flow/global_route_finish.tcl,$$($(2)_CONFIG))
+	$$(call stage_stamp,GLOBAL ROUTE,$$(wildcard flow/$(1)/global_route_*.tcl) $$($(2)_ROUTE_TOOL_FILES) flow/global_route_finish.tcl,$$($(2)_CONFIG))
 $$($(2)_STAMPS)/detailed_route: FORCE
 	$$(call stage_stamp,DETAILED ROUTE,,$$($(2)_CONFIG))
 $$($(2)_STAMPS)/finish: FORCE

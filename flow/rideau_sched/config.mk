@@ -97,9 +97,10 @@ export HOLD_SLACK_MARGIN = 25
 # hook reads first. That hook then spaces the long nets of the paths that neighbours switching against them would
 # make miss setup.
 export PRE_GLOBAL_ROUTE_TCL = flow/rideau_sched/global_route_prepare.tcl
-# The stock repair after global routing bars the delay cells for hold as well, so the flow's own repair runs instead.
+# The stock repair after global routing bars the delay cells for hold as well, so the flow's own repair runs instead,
+# from the top's hook after a setup repair with the wires at their worst-case coupling.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = flow/global_route_finish.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/rideau_sched/global_route_finish.tcl
 
 # VIEWS
 # The typical corner serves only the views that the chip team times the top by.
