@@ -136,11 +136,85 @@ wires, which have a cycle of their own.
 Fix
 ~~~
 
-The top's hook before global routing times the placed wires at 1.65 times
-their capacitance, the Miller factor of 2 on the 65% that couples, and gives
-the nets of 20 um or more on the paths that then miss setup twice the width
-and spacing. In ``crosstalk-2`` that spaced 107 nets, and with the layout
-built again from global routing the doubled couplings left 34 endpoints
-below 0 and a TNS of -1,312 ps, against 56 and -3,173 ps. The worst path
-stays at -163.5 ps, since the selection works on estimated wires and the
-repair after global routing adds nets that it does not see.
+The threshold is the delay criterion above: a path needs a fix when its
+slack at SS is less than what the doubled couplings add along it, which the
+timer takes with every data net's coupling doubled at SS and taken out at
+FF. On the 34 endpoints that the spacing of ``crosstalk-2`` left below 0,
+each path met setup by 77 to 251 ps as extracted and lost 165 to 291 ps to
+the doubled couplings, mostly on wires of 15 to 43 fF and 40 to 115 um behind
+x1 to x3 drivers. The cause is weak drivers on long coupled wires, not short
+slack.
+
+We keep two fixes, both in the top's route hooks, which the partition does
+not use:
+
+- Before global routing, the nets of 20 um or more on the paths that miss
+  setup with the placed wires at 1.65 times their capacitance (the factor of
+  2 on the 65% that couples) get twice the width and spacing. In
+  ``crosstalk-2`` that spaced 107 nets.
+- After global routing, setup is repaired on the global routes with every
+  layer's capacitance at 1.65 times the platform's, changing only the cells
+  of failing paths, before the flow's own repair at the platform's RC. In
+  ``crosstalk-3`` that resized 117 cells.
+
+Letting that repair size the whole design (``crosstalk-3a``) met the setup
+bound in full, but it upsized the APB input registers, whose longer hold
+time took their hold at FF to +12.2 ps as extracted, below the 13 ps the top
+keeps. The layout is ``crosstalk-3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - crosstalk-1
+     - crosstalk-2
+     - crosstalk-3
+   * - Setup WNS, SS, couplings as extracted
+     - +42.1 ps
+     - +67.0 ps
+     - +84.4 ps
+   * - Hold WNS, FF, couplings as extracted
+     - +15.2 ps
+     - +15.1 ps
+     - +15.5 ps
+   * - Setup WNS, SS, data couplings doubled
+     - -152.9 ps
+     - -163.5 ps
+     - -26.3 ps
+   * - Setup TNS, SS, data couplings doubled
+     - -3,173 ps
+     - -1,312 ps
+     - -165 ps
+   * - Endpoints below 0, data couplings doubled
+     - 56
+     - 34
+     - 10
+   * - Hold WNS, FF, data couplings taken out
+     - +0.6 ps
+     - -0.8 ps
+     - +0.5 ps
+   * - Standard cells with taps
+     - 44,854
+     - 44,994
+     - 44,983
+
+Hold without the couplings is back above 0, so we add no hold margin for
+them. Seven of the ten endpoints left run from pair 0's ``deq_valid``
+through repeaters on wires of 72 to 115 um to its clock gates, and three of
+those wires couple 73% to 84% of their capacitance, more than the factor of
+1.65 assumes. The other three are two configuration lookup paths and one
+register read path, at -26.3 ps at worst.
+
+Not analysed
+~~~~~~~~~~~~
+
+- Timing windows. The factors of 2 and 0 assume that every neighbour
+  switches in the same instant, which bounds the effect from above.
+- Coupling between top wires and the partitions' wires, since the top's
+  extraction sees the partitions as abstracts, and coupling inside the
+  partitions.
+- Crosstalk on the clock tree, whose nets keep their extracted couplings.
+- The glitch on ``presetn``, which depends on its external driver, and the
+  holding resistance of the drivers on long data nets.
+- The spacing of the 107 nets, which sign-off's routing step checks against
+  the LEF's spacing and not against their rule.
