@@ -3111,6 +3111,48 @@ module rideau_sched_tb;
                        model.partition_outstanding(p), where, expected));
   endtask
 
+  localparam int LINK_RACE_OFFSETS = 8;
+
+  // Beams 0 to 3 of every partition on gateway 0, beams 4 to 6 on gateway 3,
+  // beam 7 on gateway 2, and beam 6 of the tested partition on gateway 1.
+  task automatic link_race_map(int tested);
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      int local_beam = b % 8;
+      int gateway = local_beam == 7 ? 2 : local_beam == 6 && b / 8 == tested ? 1 : local_beam < 4 ? 0 : 3;
+      if (registers.map_shadow[b] != gateway)
+        apb_write_ok(addr_map(b), gateway);
+    end
+    commit_known();
+    model.settle_map();
+  endtask
+
+  // Class 0 of beam 7 holds one unlinked descriptor and a second one waits.
+  // A grant for beam 6 frees the slot that the second one links with, and a
+  // grant for beam 7 follows it by the given offset.
+  task automatic link_race(int p, int offset);
+    int     linked = 8 * p + 7;
+    int     donor = 8 * p + 6;
+    longint due = model.port_departed[1] + 1;
+    longint start;
+    send(linked, 0, random_range(64, 1500), 1);
+    send(linked, 0, random_range(64, 1500), 1);
+    wait_sent(1000);
+    pulse_credits(1, 1);
+    `WAIT_FOR(model.port_departed[1] >= due, 400, $sformatf("a descriptor of beam %0d", donor))
+    start = cycle + 1;
+    wait_until_cycle(start);
+    pulse_credits(1, 1);
+    wait_until_cycle(start + offset);
+    pulse_credits(2, 1);
+    wait_cycles(30);
+    pulse_credits(2, model.beams[linked].outstanding());
+    `WAIT_FOR(model.beams[linked].outstanding() == 0, 400, $sformatf("beam %0d to drain", linked))
+    send(donor, 0, random_range(64, 1500), 1);
+    send(donor, 0, random_range(64, 1500), 1);
+    wait_sent(1000);
+    wait_cycles(10);
+  endtask
+
   task automatic test_pool();
     int held;
     watchdog_cycles = 200000;
@@ -3174,6 +3216,29 @@ module rideau_sched_tb;
     wait_drained(20000);
     end_subtest();
 
+    // R-14 in every partition, on purpose. With every slot in use, the
+    // second of two descriptors for beam 7 waits for the slot that a dequeue
+    // of beam 6 frees, and then starts a late link to the first one, while
+    // the grant for beam 7 comes 0 to 7 cycles after the one for beam 6.
+    // Each partition in turn has beams 6 and 7 alone on gateways 1 and 2, so
+    // that both grants go to it. Two more descriptors for beam 6 take back
+    // the two slots, so that every offset starts from the same state.
+    begin_subtest("pool_dequeue_beside_late_link");
+    exhaust_credits(0, 0);
+    exhaust_credits(1, 32);
+    exhaust_credits(2, 4);
+    exhaust_credits(3, 36);
+    fill_every_queue(7);
+    check_stored(POOL_SLOTS, "before the late links");
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      link_race_map(p);
+      for (int offset = 0; offset < LINK_RACE_OFFSETS; offset++)
+        link_race(p, offset);
+    end
+    pool_map();
+    check_stored(POOL_SLOTS, "after the late links");
+    end_subtest();
+
     // R-14 on a queue of one descriptor, in every partition. With every slot
     // in use, a class of beam 7 takes the first slot freed, so its only
     // descriptor is written unlinked. The second descriptor takes the next
@@ -3182,11 +3247,6 @@ module rideau_sched_tb;
     // since a lost link goes unseen when its target is slot 0, which an
     // unlinked tail's next pointer also names.
     begin_subtest("pool_late_link_to_a_lone_head");
-    exhaust_credits(0, 0);
-    exhaust_credits(1, 32);
-    exhaust_credits(2, 4);
-    exhaust_credits(3, 36);
-    fill_every_queue(7);
     check_stored(POOL_SLOTS, "before the lone heads");
     for (int c = 0; c < 2; c++) begin
       for (int p = 0; p < NUM_PARTITIONS; p++)
