@@ -1946,8 +1946,10 @@ module rideau_sched_tb;
     // that the sweep sends 64 recomputations through the multiplier in
     // consecutive cycles, and strobes come during that stream. Odd beams then
     // take a MODCOD of half the efficiency, so that a commit that lets one
-    // beam's result take its neighbour's shows in a rate. Every beam's update
-    // applies at a strobe.
+    // beam's result take its neighbour's shows in a rate. The strobes are 21
+    // cycles apart, an odd number, so that the commits stall results of even
+    // beams as well as odd ones, and at least one stalls a result of 144
+    // bytes a tick. Every beam's update applies at a strobe.
     begin_subtest("commit_acm_above_128_bytes_across_commits");
     begin
       longint bytes_start[NUM_BEAMS];
@@ -1984,8 +1986,8 @@ module rideau_sched_tb;
           for (int b = 0; b < NUM_BEAMS; b++)
             model.acm_update(b, 5 + b % 2);
         end
-        for (int i = 0; i < 4; i++) begin
-          wait_cycles(40);
+        for (int i = 0; i < 8; i++) begin
+          wait_cycles(19);
           strobe_only();
         end
       join
