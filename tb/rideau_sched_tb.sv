@@ -1358,6 +1358,7 @@ module rideau_sched_tb;
     begin_subtest("queues_pool_returns_full");
     begin
       bit done[NUM_PARTITIONS];
+      int finished = 0;
       exhaust_credits(0, 0);
       exhaust_credits(1, 16);
       exhaust_credits(2, 32);
@@ -1369,7 +1370,7 @@ module rideau_sched_tb;
       wait_cycles(100);
       for (int p = 0; p < NUM_PARTITIONS; p++)
         done[p] = 0;
-      for (int round = 0; round < 40; round++) begin
+      for (int round = 0; round < 40 && finished < NUM_PARTITIONS; round++) begin
         for (int p = 0; p < NUM_PARTITIONS; p++)
           if (!done[p])
             send(8 * p + 5, 0, 100, 1);
@@ -1381,6 +1382,7 @@ module rideau_sched_tb;
             continue;
           if (cls_hold[8 * p + 5] === 1'b1) begin
             done[p] = 1;
+            finished++;
             if (stored < POOL_SLOTS - HOLD_MARGIN - 1)
               fail($sformatf("partition %0d holds with %0d stored, slots are missing from its pool", p, stored));
           end
@@ -1398,7 +1400,10 @@ module rideau_sched_tb;
   endtask
 
   // SHAPING
-  localparam int STALL_CYCLES = 100000;
+  // Long enough for a beam of 1 byte a tick to fall from its last charge to
+  // the floor of a 4,096-byte allowance, after which the stall repeats one
+  // state.
+  localparam int STALL_CYCLES = 20000;
 
   // LONE BEAMS AND ELIGIBILITY
   localparam int LONE_CREDITS = 2;
@@ -1460,7 +1465,7 @@ module rideau_sched_tb;
     longint window_start;
     watchdog_cycles = 250000;
 
-    // DR-9: capacities of 1 to 32 bytes per tick, a credit stall of 100,000
+    // DR-9: capacities of 1 to 32 bytes per tick, a credit stall of 20,000
     // cycles, then release; the bound is checked on every departure.
     begin_subtest("shaping_capacity_and_credit_stall");
     bring_up();
