@@ -1984,8 +1984,8 @@ Verification
 
 The top-level testbench is self-checking and written from this plan and the
 interface note, with a reference model in SystemVerilog that keeps unbounded
-tags. It has eleven runs, about 36 s together in Verilator at commit
-ee36c4f. Every departure is checked for loss, duplication, order within and
+tags. It has eleven runs of 900,109 cycles together, which sign-off timed at
+41 s in Verilator on a loaded machine (run review-6). Every departure is checked for loss, duplication, order within and
 across classes against the model, the sequence field, the shaping bound,
 credit, and the gateway that the active map gives at the decision cycle.
 The partition is tested where it stands, in all eight copies. The partition
@@ -2144,27 +2144,29 @@ Known weaknesses
   difference is taken to exactly 0 from its reset value, the grant rotation is
   tried with two backlogged beams far apart, ACM updates arrive during a
   software load, and the class order is tried with an inverse weight of 1.
-  The other three survive:
+  The other three survived that bench:
 
-  - the race of a dequeue with a pending late link (R-14) is reached by chance
-    only, and the empty-pool subtest runs in partition 2 alone, so a late link
-    that records a wrong queue in partition 3 or 6, or a dequeue in partition
-    0 that ignores the pending link, goes unseen. Using up the pool of every
-    partition at once reached the race in six partitions of eight and cost
-    13,000 cycles, and was not kept. A directed case for each partition that
-    sweeps the offset between the freed slot and the grant is the fix;
+  - the race of a dequeue with a pending late link (R-14) was reached by
+    chance only, and the empty-pool subtest ran in partition 2 alone, so a
+    late link that records a wrong queue in partition 3 or 6, or a dequeue in
+    partition 0 that ignores the pending link, went unseen. The subtest
+    ``pool_dequeue_beside_late_link`` now reaches the race on purpose in
+    every partition. With every slot in use, it sweeps the grant of the
+    linking beam over eight offsets from the grant that frees the link's
+    slot, and the race falls at offsets 4 and 5 in all eight partitions. It
+    catches all three of sign-off's mutants (run review-6);
   - a commit that lets one beam's recomputation take its neighbour's low byte
     product gives that beam an error of at most one byte a tick. A burst of
     recomputations with strobes during it catches the same fault in both byte
     products, but no bound of the bench sees one byte a tick.
 
   The second draw's fault in the top bit of the multiplier's capacity
-  register, on its hold path, survives again with these changes. It shows
-  only when a commit stalls the pipeline in the cycle after a result of 128
-  bytes a tick or more, which the commit subtest's frames hit by their
-  timing against the free-running sweep, and one more register write ahead
-  of them moved that timing. A frame for each phase of the sweep would make
-  the catch certain.
+  register, on its hold path, shows only when a commit stalls the pipeline in
+  the cycle after a result of 128 bytes a tick or more. The commit subtest
+  used to hit it by the timing of its frames. Its stream of 64
+  recomputations now has eight strobes 21 cycles apart, so that the commits
+  stall results of both parities, and the fault is caught for certain (run
+  review-6).
 
   Of the rest, the low byte product's low bits never reach the capacity, a
   spill beside a late link to the same bank cannot happen (a link needs an
