@@ -12,26 +12,17 @@ vertical spine, and a top level, `rideau_sched`.
 
 ![Top level rideau_sched as routed in signoff-full-3, drawn from its GDS: eight partitions in four mirrored pairs beside the spine, with their SRAMs outlined in yellow, cells in grey, M4 to M7 in colour, and fill cells and the M8 and M9 mesh left out](doc/images/rideau_sched.png)
 
-**Status: both levels are signed off.** `make signoff` with sign-off's
-release bars (`SIGNOFF_RUN_FLAGS=--release`), in a clean clone of commit
-4c4476d, rebuilt both levels from the RTL to GDS and passed all 13 of its
-steps in 2 hours 42 minutes (run `signoff-full-3`): SIGNOFF PASS for the
-partition in both modes, SIGNOFF PASS for the top with its eight placed
-copies, flat timing at all eight placements, and every own check, the idle
-power of a partition and of the whole design and the corners of the
-partition's timing views among them. The layouts that it built are those of
-`final-4` (partition) and `top-route-5` (top), netlists, SPEF and views alike,
-byte for byte, as were those of the two earlier such runs (`signoff-full-1`
-and `signoff-full-2`), so the figures below, each of which names the run that
-made it, hold for commit 4c4476d. Since then, the bench has gained three
-subtests and wider checks in four others, for survivors of two more draws of
-mutants, and the interface note a rule found by a probe: software commits once
-after a core reset before it loads any gateway credit (see the known
-weaknesses below).
-Sign-off's bench, coverage, gate-level and mutant checks passed with that bench
-at both levels (`review-5`). The runs are recorded in `runs/`, where
-`runs.csv` gives the commit of each run's RTL. The RTL is frozen at commit
-0b6518a.
+**Status: release 1.0 is in sign-off.** Both levels were signed off with
+sign-off's release bars in a clean clone of commit 4c4476d (run
+`signoff-full-3`). Since then the top's route hooks have gained two fixes
+against crosstalk, which changed the top's layout (runs `crosstalk-1` to
+`crosstalk-3`, the partition's layout is unchanged), the bench catches the
+late-link race and the capacity bit of `review-5` on purpose (`review-6`),
+`make` builds and reads back every hand-off view, and both outlines are
+judged as goals. The release run, `make signoff SIGNOFF_RUN_FLAGS=--release`
+and then `make` in a clean clone of the release commit, judges all of it.
+Until its record is in `runs/`, the figures below are those of the runs that
+they name. The RTL is frozen at commit 0b6518a.
 
 ## Targets and results
 
