@@ -140,7 +140,8 @@ stalls without loss, and low where only margin is at stake.
        pending link is not servable, and the link's read and write get their
        bank cycles.
      - Bench ``queues``, ``queues_late_link_after_empty_pool``; bench ``pool``,
-       ``pool_late_link_to_a_lone_head``, in every partition; unit bench of the queue engine (link window)
+       ``pool_late_link_to_a_lone_head`` and ``pool_dequeue_beside_late_link`` (a dequeue at eight offsets
+       beside a pending link), in every partition; unit bench of the queue engine (link window)
    * - R-15
      - An ACM update changes a beam's capacity, but shadow values become
        active only by a commit that software requests. The old capacity may
@@ -227,7 +228,8 @@ stalls without loss, and low where only margin is at stake.
      - medium
      - Software commits once after every core reset before it loads any
        gateway credit (interface note, sections Gateway ports and Partition
-       ports). Holding grants until the first commit waits for the next
-       change to the RTL.
+       ports, and the integration notes). Holding grants until the first
+       commit waits for the next change to the RTL, and is not in release
+       1.0.
      - A probe in a copy of the bench (six descriptors of beams 20 and 40,
        all on gateway 0); the bench's bring-up always commits first

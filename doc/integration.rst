@@ -12,8 +12,9 @@ block with its partitions merged. Ports and registers are given in the
 Rideau-SCHED interface note, and the floorplan, clocking and budgets in the
 Rideau-SCHED plan.
 
-Both levels passed sign-off with the release bars in run ``signoff-full-3``,
-built from commit 4c4476d with the RTL frozen at commit 0b6518a. Each figure
+This is release 1.0. Both levels passed sign-off with the release bars in
+run ``signoff-full-4``, built from commit 2f31c33 with the RTL frozen at
+commit 0b6518a. Each figure
 below names the run that made it. Figures that rest on the typical-only SRAM
 views or on the assumed SRAM power are marked as estimates.
 
@@ -22,8 +23,8 @@ Hand-off files
 
 The hand-off views are gathered in ``build/handoff``. ``make`` builds them,
 because ``handoff`` is the default goal, and ``make signoff`` builds them as
-its last step. Until the release run replaces it, the files carry the figures
-of ``signoff-full-3``. In the table, ``LEVEL`` stands for ``sched_part`` or
+its last step. The files of release 1.0 were built and read back in run
+``signoff-full-4``. In the table, ``LEVEL`` stands for ``sched_part`` or
 ``rideau_sched``, and a file that only one level has says so.
 
 .. list-table::
@@ -91,14 +92,14 @@ Notes on reading them:
 * The top's timing models leave out the bounds between ``clk`` and ``pclk``
   (``set_max_delay`` between the clocks), which a timing model cannot carry.
   Unused inputs (``cls_data[16:0]``, the reserved bits) have no check in them.
-* The netlists, SPEF and views of ``signoff-full-3`` are those of ``final-4``
-  (partition) and ``top-route-5`` (top), byte for byte.
+* The partition's netlist, SPEF and views in ``signoff-full-4`` are those of
+  ``final-4``, and the top's those of ``crosstalk-3``, byte for byte.
 
 Placing the partition
 ---------------------
 
 The partition is 94.878 x 142.56 um, with a core of 92.718 x 140.4 um. The
-routed top of ``signoff-full-3`` places its copies as below. Pair 0 is at the
+routed top of ``signoff-full-4`` places its copies as below. Pair 0 is at the
 north end, and partition ``p`` serves beams ``8p`` to ``8p+7``.
 
 ========  ======================  ======================  ====================================
@@ -121,7 +122,7 @@ Pair row  West copy (R0)          East copy (MY)          Lower-left corners (um
 * Each pair row's lower edge lies on a row boundary that is also on the M4
   pitch, so the pins land on M4 tracks. This leaves channels of 8.64 to
   10.8 um between the pair rows (limit 12 um). Their rows are cut back to the
-  spine, and they hold no cells (``signoff-full-3``).
+  spine, and they hold no cells (``signoff-full-4``).
 * The abstract obstructs the whole outline on M1 to M6 and on the six
   threshold-voltage layers. The top routes its signals on M2 to M7, so over
   a partition only M7 carries them. The abstract has no SYMMETRY statement.
@@ -133,7 +134,7 @@ crosses them with M7 straps (0.544 um wide, 10.8 um pitch) through V6 arrays
 at a cut pitch of 0.078 um, because the default arrays break the kit's
 spacing rules. The M7 straps join the top's M8 and M9 mesh (1.6 um straps at
 21.6 um), whose M9 straps carry the bumps. The grid checks of sign-off
-passed at both levels (``signoff-full-3``).
+passed at both levels (``signoff-full-4``).
 
 The pins of the top are placed by interface, and its supply pins are on M9:
 
@@ -174,18 +175,18 @@ input and output, min  0             0             +41.9 ps hold at FF, ``slice[
 =====================  ============  ============  ========================================================
 
 In the shift mode (10 ns) the same shares give 6.5 ns and 7.0 ns. Flat timing
-on the new budgets gave the worst slacks below (``signoff-full-3``). It
+on the new budgets gave the worst slacks below (``signoff-full-4``). It
 links both routed netlists with their parasitics and times all eight copies
 under the top's functional constraints, setup at SS and hold at FF.
 
 =============================================  =========  ========
 Path class                                     Setup, SS  Hold, FF
 =============================================  =========  ========
-top to partition inputs                        +158.3 ps  +77.5 ps
-partition outputs to top                       +287.0 ps  +36.2 ps
+top to partition inputs                        +301.6 ps  +77.4 ps
+partition outputs to top                       +242.8 ps  +34.8 ps
 inside a partition, alike in all eight copies  +22.3 ps   +14.4 ps
-partition to partition (scan)                  +471.4 ps  +87.7 ps
-top only                                       +34.9 ps   +5.4 ps
+partition to partition (scan)                  +463.2 ps  +88.7 ps
+top only                                       +77.0 ps   +15.3 ps
 =============================================  =========  ========
 
 The ports of the top keep the budgets of the plan, section Top ports, with
@@ -231,7 +232,7 @@ The partition's views carry its insertion delay as clock tree path arcs on
 latency of 0. The top's latency therefore adds to them. The table gives the
 rising arcs at a clock transition of 40 ps, near the top's clock slew, beside
 the mean register arrival from the partition's sign-off report
-(``signoff-full-3``).
+(``signoff-full-4``).
 
 ======  ======================  =====================  =====================
 Corner  Clock tree path (view)  Mean register arrival  Minimum period (view)
@@ -246,10 +247,10 @@ clock pins are sinks of the ``clk`` tree beside the top's registers, and the
 tree builder balances them against the insertion delay that the views give,
 so that the partitions' registers are clocked with the top's. The 979 clock
 gates that synthesis put into the top are opened by ``scan_en`` in shift. In
-``signoff-full-3`` the top's mean ``clk`` arrival was 444.0 ps at SS,
-329.5 ps at TT and 264.4 ps at FF, and its mean ``pclk`` arrival 143.7 ps at
-SS. The skew was 53.4 ps, the slew 42.1 ps at TT, and the skew of the top's
-516 ``clk`` port registers 21.2 ps at SS (limit 55.6 ps).
+``signoff-full-4`` the top's mean ``clk`` arrival was 441.1 ps at SS,
+327.2 ps at TT and 262.6 ps at FF, and its mean ``pclk`` arrival 146.7 ps at
+SS. The skew was 50.6 ps, the slew 44.4 ps at TT, and the skew of the top's
+516 ``clk`` port registers 21.3 ps at SS (limit 55.6 ps).
 
 APB accesses cross between the clocks on a request and acknowledge handshake
 with two-flop synchronizers. Address, write data and read data are held while
@@ -257,7 +258,7 @@ the request is up. Each direction is bounded to one functional core period
 with ``set_max_delay -ignore_clock_latency`` and has no hold check. Only the 27
 access flops and the first flop of the request synchronizer are timed against
 that bound. Sign-off's crossing check passed on its 66 crossings
-(``signoff-full-3``).
+(``signoff-full-4``).
 
 Resets
 ------
@@ -344,12 +345,12 @@ Chains   Shift clock  Flops a chain   Contents
   yet in the hand-off folder.
 
 Our scan check shifted through all chains of both routed netlists in
-``signoff-full-3``. The partition has 8 chains of 646 to 647 flops, 5,173 in
+``signoff-full-4``. The partition has 8 chains of 646 to 647 flops, 5,173 in
 all. The top has 16 chains of 64 to 5,176 flops, 51,494 in all, with the
 partitions replaced by a shift model of their chains. That model cannot show
 in which order the eight copies are threaded. No capture patterns were
-generated. In flat hold at FF, ``scan_in[9]`` keeps +5.4 ps, the least of any
-path class (``signoff-full-3``).
+generated. In flat hold at FF the scan links between partitions keep
++88.7 ps (``signoff-full-4``).
 
 Power
 -----
@@ -366,7 +367,7 @@ compares it with the routed grid. The IR run feeds each bump at nine points
 2 um apart across its width, 810 points a rail.
 
 The static drop below assumes ideal supplies at the partition's M6 pins and
-at the bumps (``signoff-full-3``). It is an estimate, because the SRAM power
+at the bumps (``signoff-full-4``). It is an estimate, because the SRAM power
 is assumed. The package and the chip's grid above the bumps are not in it.
 
 ========================  ================  ================  =====
@@ -378,24 +379,24 @@ top, partitions included  2.037% (14.3 mV)  2.049% (14.3 mV)  2.7%
 
 On the workload at TT, sign-off reads 32.6 mW for a partition and 267.7 mW
 for the whole design, with each partition counted at its 32.6 mW
-(``signoff-full-3``, estimates).
+(``signoff-full-4``, estimates).
 
 Idle power is the standard-cell power of the workload's idle window as a
 share of its full-load window. It comes from gate-level runs of the workload
 in the simulator, in four states, with the activity taken as SAIF. The limit
 is 15%.
 
-============  ========  =========  =====  ================================
-Scope         Idle      Full load  Share  Runs
-============  ========  =========  =====  ================================
-partition 0   0.210 mW  9.620 mW   2.18%  ``checks-4``, ``signoff-full-3``
-whole design  5.587 mW  87.730 mW  6.37%  ``checks-5``, ``signoff-full-3``
-============  ========  =========  =====  ================================
+============  ========  =========  =====  ==================
+Scope         Idle      Full load  Share  Run
+============  ========  =========  =====  ==================
+partition 0   0.210 mW  9.620 mW   2.18%  ``signoff-full-4``
+whole design  5.588 mW  87.744 mW  6.37%  ``signoff-full-4``
+============  ========  =========  =====  ==================
 
 In the same windows the SRAMs draw 0.644 of 15.213 mW in partition 0 and
-5.156 of 121.701 mW in the whole design (``signoff-full-3``, estimates). Most
+5.156 of 121.701 mW in the whole design (``signoff-full-4``, estimates). Most
 of what the whole design draws at idle is the top's clock tree above its clock
-gates (3.2 mW) and leakage (``checks-5``).
+gates and leakage (``checks-5``).
 
 Estimates and open checks
 -------------------------
@@ -409,12 +410,15 @@ Estimates and open checks
 * The kit's SRAMs have no layout, so the GDS holds none for the 40 SRAMs.
   DRC and LVS took them as their LEF pins.
 * Sign-off's DRC draws a sample of windows, 36 of the partition's 150 and 309
-  of the top's 1,541 in ``signoff-full-3``. The four samples run so far
-  (sign-off's and those of ``review-1``, ``review-3`` and ``review-4``) cover
-  82 of the partition's windows and about 710 of the top's. A fault inside the
+  of the top's 1,541, the same on every run, and it was clean in
+  ``signoff-full-4``, as was a second sample of the top drawn with seed 8
+  beside that run. Three more samples were clean on the top's layout
+  before the crosstalk fixes (``review-1``, ``review-3`` and ``review-4``),
+  and the four cover 82 of the partition's windows and about 710 of the
+  top's. A fault inside the
   partition can therefore first show at the top, as M4.W.3 did in
   ``signoff-top-2``. Markers in rules that stock blocks also break are not
-  judged (20,953 in the partition and 209,770 at the top, ``signoff-full-3``).
+  judged (20,953 in the partition and 210,486 at the top, ``signoff-full-4``).
 
 * Sign-off does not analyse crosstalk, and the router's own crosstalk repair
   is off at the top, because it added 15,470 buffers that no limit asks for.
@@ -428,14 +432,14 @@ Estimates and open checks
 
 * The kit has no LVS deck, so sign-off's LVS traced the GDS's metal and vias
   to the cells' pins and extracted no device. It found
-  no open net (of 28,515 in the partition and 39,151 at the top), no short
-  and no missing pin label (``signoff-full-3``). At the top the partitions
+  no open net (of 28,515 in the partition and 39,280 at the top), no short
+  and no missing pin label (``signoff-full-4``). At the top the partitions
   were traced to their pins, and only their own run checks them inside. The
   kit has no antenna rules.
 * The equivalence checker compared both levels with ``scan_en`` at 0 only,
   and not at the scan outputs. In the partition's comparison with its RTL, 7
   of 16,050 compare points rest on 20,000 random cycles and not on a proof
-  (``signoff-full-3``).
+  (``signoff-full-4``).
 * The activity for power comes from a run without cell delays, so glitch
   power is left out. One set of RC rules serves the slow and the fast corner.
 * The whole design has 285,222 cells as placed with taps and end caps, and

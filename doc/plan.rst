@@ -1922,7 +1922,11 @@ tie cells at the top and 33 inverters and 10 tie cells in the partition are
 gone from the layouts.
 
 The whole design has 285,222 cells as placed, 1.26 times the 226,000 of the
-specification, and 258,459 without taps and end caps. The partition grows by
+specification, and 258,459 without taps and end caps. The release layout
+(run signoff-full-4, after the fixes of section Crosstalk at the top) has
+130 more hold cells and one load-slew buffer fewer at the top, so the top has
+44,983 cells and the whole design 285,351 (258,588 without taps and end
+caps). The partition grows by
 18% after synthesis. The top grows by 98%, and three classes make that growth.
 They are the hold cells (8,957), the repair buffers (5,543) and the taps and
 end caps (6,907).

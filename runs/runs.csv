@@ -45,3 +45,5 @@ crosstalk-2,rideau_sched,2026-12-26,6_final,61.2,0.0,,,0,,44994,0b6518a
 crosstalk-3,rideau_sched,2026-12-26,6_final,76.7,0.0,17.0,,0,114740,44983,0b6518a
 review-6,sched_part,2026-12-26,6_final,,,,,,,,b39a049
 review-6,rideau_sched,2026-12-26,6_final,,,,,,,,0b6518a
+signoff-full-4,sched_part,2026-12-26,6_final,22.1,0.0,10.7,1,0,7411,30046,b39a049
+signoff-full-4,rideau_sched,2026-12-26,6_final,76.7,0.0,17.0,4,0,114740,44983,0b6518a

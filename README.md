@@ -10,42 +10,44 @@ the queues keep running. It is built in ASAP7 at 900 MHz as one partition,
 queue-state register file), placed eight times in four mirrored pairs along a
 vertical spine, and a top level, `rideau_sched`.
 
-![Top level rideau_sched as routed in signoff-full-3, drawn from its GDS: eight partitions in four mirrored pairs beside the spine, with their SRAMs outlined in yellow, cells in grey, M4 to M7 in colour, and fill cells and the M8 and M9 mesh left out](doc/images/rideau_sched.png)
+![Top level rideau_sched as routed in signoff-full-4, drawn from its GDS: eight partitions in four mirrored pairs beside the spine, with their SRAMs outlined in yellow, cells in grey, M4 to M7 in colour, and fill cells and the M8 and M9 mesh left out](doc/images/rideau_sched.png)
 
-**Status: release 1.0 is in sign-off.** Both levels were signed off with
-sign-off's release bars in a clean clone of commit 4c4476d (run
-`signoff-full-3`). Since then the top's route hooks have gained two fixes
-against crosstalk, which changed the top's layout (runs `crosstalk-1` to
-`crosstalk-3`, the partition's layout is unchanged), the bench catches the
-late-link race and the capacity bit of `review-5` on purpose (`review-6`),
-`make` builds and reads back every hand-off view, and both outlines are
-judged as goals. The release run, `make signoff SIGNOFF_RUN_FLAGS=--release`
-and then `make` in a clean clone of the release commit, judges all of it.
-Until its record is in `runs/`, the figures below are those of the runs that
-they name. The RTL is frozen at commit 0b6518a.
+**Release 1.0, commit 2f31c33.** `make signoff SIGNOFF_RUN_FLAGS=--release`
+and then `make`, one after the other in a clean clone of commit 2f31c33 with
+an empty `build/`, passed every step (run `signoff-full-4`, 2 hours 32 minutes and 1 minute):
+SIGNOFF PASS for the partition and for the top, both with the release bars,
+flat timing at all eight placements under one constraint set, and every own
+check. `make` then built the hand-off views in `build/handoff` and read each
+one back. Every figure below comes from `signoff-full-4` unless it names
+another run. The RTL is frozen at commit 0b6518a. The run is recorded in
+`runs/signoff-full-4.rst`, and `runs/README.rst` opens with the closure by
+class of violation.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition timing, SS 0.63 V 100 C | 1.111 ns | setup +29.8 ps at SS, hold +13.3 ps at FF, both modes, extracted | signoff-part-4 |
-| Top timing, SS | 1.111 ns | setup +42.4 ps at SS, hold +15.2 ps at FF, both modes, extracted, partitions by their views | signoff-top-5 |
-| Flat setup and hold, eight placements, one constraint set | met | setup +22.3 ps inside the partitions, +158.3 ps into them, +287.0 ps out of them, +34.9 ps in the top; hold +14.4, +77.5, +36.2 and +5.4 ps | checks-5 |
-| Egress, four ports, every partition backlogged | at least 3,960 per 1,000 cycles | 4,000 (contiguous map and the DR-3 map) | bench `workload`, signoff-top-5 |
-| Ingress, mixed beams | at least 990 per 1,000 cycles | 1,000 | bench `workload`, signoff-top-5 |
+| Partition timing, SS 0.63 V 100 C | 1.111 ns | setup +29.8 ps at SS, hold +13.3 ps at FF, both modes, extracted | signoff-full-4 |
+| Top timing, SS | 1.111 ns | setup +84.7 ps at SS, hold +15.5 ps at FF, both modes, extracted, partitions by their views | signoff-full-4 |
+| Flat setup and hold, eight placements, one constraint set | met | setup +22.3 ps inside the partitions, +301.6 ps into them, +242.8 ps out of them, +77.0 ps in the top; hold +14.4, +77.4, +34.8 and +15.3 ps | signoff-full-4 |
+| Egress, four ports, every partition backlogged | at least 3,960 per 1,000 cycles | 4,000 (contiguous map and the DR-3 map) | bench `workload`, signoff-full-4 |
+| Ingress, mixed beams | at least 990 per 1,000 cycles | 1,000 | bench `workload`, signoff-full-4 |
 | Commit, strobe to active registers | at most 5 cycles, same cycle everywhere | 4 cycles, same cycle (RTL assertion and bench) | bench `commit` |
 | Partition decision to gateway port | at most 6 cycles, fixed | 6 cycles, fixed | bench, every run |
 | Partition enqueue rate from the free lists | 1 every 2 cycles | 499 per 1,000 cycles | bench `queues` |
-| Partition size | 26,000 cells (estimate) | 25,538 at synthesis, 7 class queues per beam | signoff-part-4 |
-| Top size | 18,000 cells (estimate) | 22,623 at synthesis with 979 clock gates (226,927 with the eight partitions) | signoff-top-5 |
-| SLVT share | at most 25% of cells | partition 6.5%, top 0.4%, whole design 5.6% | checks-5 |
-| Partition outline | 1.5:1, ports on the long edge, 52% start | 94.878 x 142.56 um, every port on the east edge, 52% at synthesis, 56.9% routed | checks-4 |
-| Top channels | plain, at most 12 um | 8.64 to 10.8 um, no cell in them | checks-5 |
-| Static IR drop, 3 mW and 2 mW per SRAM | 0.3% partition, 2.7% top | partition 0.22%; top 2.05% at 90 bumps a rail | signoff-part-4, signoff-top-5 |
-| Standard-cell idle power | at most 15% of full load | partition 2.18% (0.210 of 9.620 mW); whole design 6.37% (5.587 of 87.730 mW) | checks-4, checks-5 |
-| Hold cells at the SRAM inputs | about 2,000 budgeted | 78 (460 in all), hold at FF +13.3 ps | final-3, signoff-part-4 |
-| Coverage | 90% of lines and branches | partition 100% and 100%; whole design 100% and 99.8% | signoff-part-4, signoff-top-5 |
-| Mutants | 26 of 30, 14 of 20 in control | first draw: partition 26 and 18, top 27 and 20, in signoff-full-3 and with the bench of commit 56ff805; with that bench, fifth draw, partition 29 and 17, top 26 and 16; sixth draw, partition 27 and 19, top 26 and 17; fourth draw, partition 29 and 19, top 28 and 19; second draw, partition 29 and 15, top 27 and 19; third draw (bench of commit ee36c4f), 30 and 20 at both levels | signoff-full-3, review-4, review-5 |
+| Cells as placed, whole design | about 226,000 | 285,351 with taps and end caps, 258,588 without: eight partitions of 30,046 and a top of 44,983, from 226,927 at synthesis | signoff-full-4 (`make cell-classes`) |
+| Partition size | 26,000 cells (estimate) | 25,538 at synthesis, 7 class queues per beam | signoff-full-4 |
+| Top size | 18,000 cells (estimate) | 22,623 at synthesis with 979 clock gates | signoff-full-4 |
+| Partition outline | at most 13,526 um2 (goal), 1.5:1, ports on the long edge, 52% start | 13,525.8 um2 (94.878 x 142.56 um), every port on the east edge, 52% at synthesis, 56.9% routed | signoff-full-4 |
+| Top outline | at most 149,355 um2 (goal) | 149,354.1 um2 (224.316 x 665.82 um) | signoff-full-4 |
+| Top channels | plain, at most 12 um | 8.64 to 10.8 um, no cell in them | signoff-full-4 |
+| SLVT share | at most 25% of cells | partition 6.5%, top 0.5% | signoff-full-4 |
+| Static IR drop, 3 mW and 2 mW per SRAM | 0.3% partition, 2.7% top | partition 0.22%, top 2.05% at 90 bumps a rail | signoff-full-4 |
+| Standard-cell idle power | at most 15% of full load | partition 2.18% (0.210 of 9.620 mW), whole design 6.37% (5.588 of 87.744 mW) | signoff-full-4 |
+| Hold cells at the SRAM inputs | about 2,000 budgeted | 78 (435 in the partition in all), hold at FF +13.3 ps | final-3, signoff-full-4 |
+| Coverage | 90% of lines and branches | partition 100% and 100%, whole design 100% and 99.8% | signoff-full-4 |
+| Mutants | 26 of 30, 14 of 20 in control | first draw: partition 26 and 18, top 27 and 20; with the bench of the release, top second draw 28 and 19, fifth 27 and 17, sixth 27 and 17 | signoff-full-4, review-6 |
+| Bench run time | 40 s (sign-off's advice) | 32.4 s (partition run) and 32.2 s (top run), 900,109 cycles | signoff-full-4 |
 
 Paths through the SRAMs, and their power and drop, rest on the kit's
 typical-only SRAM views and the specification's assumed SRAM power, so they
@@ -53,67 +55,63 @@ are estimates.
 
 ## What is closed and what is open
 
-Closed, as far as it was run:
+Closed in release 1.0:
 
-- the partition, signed off in both modes at SS, TT and FF (`signoff-part-4`),
-  with its abstract, its timing views for each corner and its GDS;
-- the top, signed off in both modes (`signoff-top-5`), with its GDS, the
-  partitions' power in its IR run and DRC clean of any rule beyond those that
-  stock blocks break;
+- both levels signed off with the release bars, in both modes at SS, TT and
+  FF, with nothing on the pending list and no 'tool:' row;
 - flat timing across both levels at all eight placements, after one
-  rebudget of the partition's ports (the budgets before and after are in the
-  plan, section Port budgets);
-- standard-cell idle power of partition 0 and of the whole design, from
-  gate-level runs of the workload in the simulator;
-- the scan shift through every chain of both levels, the four-state check of
-  the control outputs, the SLVT share and the floorplan figures of both
-  levels;
-- the specification, the interface note, the review of the plan with a test
-  or run for every case, and both protocol models (`make model`);
-- `make signoff` from a clean checkout, in one go (`signoff-full-1`,
-  `signoff-full-2`), and with the release bars (`signoff-full-3`);
-- `make ci` passed in clean clones of commits 5215e47, 84bb17f, 6dc64c9,
-  e2350d8, f1f3863, 118e4c9 and 1692217 (6 of 6 steps, 33 minutes for the
-  first two, 19 for the third, 17 for the next three and 21 for the last).
+  rebudget of the partition's ports (the plan, section Port budgets);
+- both outlines within their goals, the standard-cell idle power of
+  partition 0 and of the whole design, the scan shift through every chain,
+  the four-state check, the SLVT share, the floorplan figures and the corners
+  of the partition's timing views;
+- the hand-off views of both levels, each read back by `make`: GDS, abstract,
+  Liberty at SS, TT and FF, routed netlist, SPEF and SDC, the whole design's
+  netlist in one file, the port budgets before and after the rebudget and the
+  idle-power reports (`doc/integration.rst`);
+- the three late-link survivors and the capacity bit of `review-5`, each
+  caught by a directed test (`review-6`);
+- `make ci` (`.ci/run`, with an empty `HOME`) in a clean clone of commit
+  2f31c33: 6 of 6 steps in 18 minutes, while the release run's idle-power
+  check ran beside it.
 
-Nothing stands on the pending list.
+Open in release 1.0:
 
-Known weaknesses, beside those in the plan (section Known weaknesses):
-
-- Until the first commit after a core reset, every partition sends all its
-  beams to gateway 0, while `MAP_ACTIVE` reads the reset map (review row
-  R-24, found by a probe in `review-5`). The interface note now requires a
-  commit before any gateway credit is loaded; the RTL fix, holding grants
-  until the first commit, waits for the next change to the frozen RTL.
-- The race of a dequeue with a pending late link is reached by chance only,
-  and the bench's empty-pool case runs in one partition, so three of
-  sign-off's mutants in the late link of other partitions survive
-  (`review-5`).
-- The top's second draw of mutants lost one catch with the bench of commit
-  56ff805 (27 of 30 against 28): a capacity bit cut only when a commit stalls
-  the multiplier right after a large result, which the commit subtest's
-  frames no longer hit (`review-5`).
+- Review row R-24. Until the first commit after a core reset, every
+  partition sends all its beams to gateway 0 while `MAP_ACTIVE` reads the
+  reset map. It stands as a software rule (a commit before any gateway
+  credit is loaded, in the interface note and the integration notes). The
+  RTL fix, holding grants until the first commit, is not part of this
+  release.
+- Cells as placed are 285,351, 1.26 times the requirement's 226,000. Most of
+  the top's growth after synthesis is 9,087 hold cells and 5,542 repair
+  buffers. Most of the hold cells sit on scan links between flops behind
+  different clock gates (7,369 of 8,957 in `cells-1`, on the top's layout
+  before the crosstalk fixes), and 841 repair buffers drive `scan_en` (the
+  plan, section Cells as placed). Their recovery needs a rebuild of the top
+  and is a later job.
+- Crosstalk, as measured. Sign-off does not analyse it, and the router's own
+  repair is off at the top. With every data net's coupling doubled at once,
+  ten endpoints of the top still miss setup by up to 26.3 ps, and hold keeps
+  +0.5 ps with the couplings taken out (`crosstalk-3`, the plan, section
+  Crosstalk at the top). Timing windows, coupling to the partitions' own
+  wires and crosstalk inside the partitions are not analysed.
+- Sign-off's DRC draws a sample of windows at each level, the same ones on
+  every run (36 of the partition's 150 and 309 of the top's 1,541), so a
+  fault inside the partition can first show at the top, as M4.W.3 did in
+  `signoff-top-2`. The sample was clean in `signoff-full-4`, and so was a
+  second sample of the top's release layout, drawn with seed 8 beside that
+  run. Three more samples were clean on the top's layout before the
+  crosstalk fixes (`review-1`, `review-3`, `review-4`), and together with
+  the first they covered 82 of the partition's windows and about 710 of the
+  top's.
 - The top is 22,623 cells at synthesis against an estimate of 18,000.
-- The router's repair against crosstalk is off at the top, and neither the
-  flow nor sign-off analyses crosstalk on the wires over the partitions.
-- Sign-off's DRC draws a sample of windows at each level (36 of 150 in the
-  partition, 309 of 1,541 at the top), so a fault inside the partition can
-  first show at the top, as M4.W.3 did in `signoff-top-2`. Three more
-  samples at each level were clean as well (`review-1`, `review-3`,
-  `review-4`). Together the four covered 82 of the partition's 150 windows
-  and about 710 of the top's 1,541.
-- The top's hold at `scan_in[9]` keeps 5.4 ps in flat timing, the least of
-  any class.
-- Sign-off counts the bench's eleven runs at 40 s at the top and 49 s in the
-  partition's run, over its advice of 40 s, which would keep the gate-level
-  and mutant checks short (`review-5`). On an idle machine they take about
-  38 s.
-- CI took 21 minutes in a clean clone of commit 1692217, over its aim of 20,
-  with the bench of `review-5`; it took 17 with the bench before it (commits
-  e2350d8, f1f3863 and 118e4c9).
-- The whole design's idle-power check takes about 55 minutes (53 in
-  `signoff-full-2`, 57 in `signoff-full-3`), most of it in the two power
-  reports.
+- The whole design's idle-power check takes about an hour, most of it in
+  the two power reports.
+
+The plan lists the design's other known weaknesses (section Known
+weaknesses), among them the survivors of each draw of mutants with their
+reasons.
 
 ## Using the repository
 
@@ -125,6 +123,7 @@ Known weaknesses, beside those in the plan (section Known weaknesses):
 | `make bench` | The eleven testbench runs in Verilator. |
 | `make sim-four-state`, `make sim-random` | The same runs in the simulator, in four states and from a random start. |
 | `make model` | The two Murphi models, outside CI. |
+| `make cell-classes`, `make crosstalk-top` | The routed cells of both levels by class, and the top's crosstalk exposure. |
 | `make place-part`, `make place-top` | The flow of each level through placement; later stages as the Makefile lists them. |
 
 The test command is `make ci` (also run by `.ci/run`).
@@ -142,4 +141,6 @@ Yosys and rumur.
 - `doc/interface.rst`: ports and registers of both levels.
 - `doc/design_review.rst`: the review of the plan and the test or run that
   covers each case.
+- `doc/integration.rst`: the integration notes for the chip team, with the
+  hand-off files.
 - `runs/`: the table of runs and a record of each run that decided something.
