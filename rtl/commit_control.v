@@ -20,7 +20,8 @@ module commit_control (
   output wire        acm_enable,
   output reg         wake_all,
   output wire        copy_active,
-  output wire        commit_at_pairs
+  output wire        commit_at_pairs,
+  output reg         software_committed  // a software commit is active since the core reset
 );
 
   localparam [1:0] STATE_IDLE    = 2'd0;
@@ -114,6 +115,15 @@ module commit_control (
           end
         end
       endcase
+    end
+  end
+
+  // FIRST SOFTWARE COMMIT
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      software_committed <= 1'b0;
+    end else if (software_delay[2]) begin
+      software_committed <= 1'b1;
     end
   end
 

@@ -4,6 +4,7 @@ module egress_allocator (
   input  wire        reset_n,
   input  wire [31:0] partition_ready,  // four gateway bits per partition
   input  wire [3:0]  port_credit,      // the port has credit left
+  input  wire        software_committed,
   output reg  [3:0]  port_grant_next,
   output reg  [3:0]  port_grant,
   output reg  [11:0] port_partition,   // three bits per port
@@ -12,6 +13,7 @@ module egress_allocator (
 );
 
   reg  [31:0] ready_seen;
+  reg         grants_enabled;
   reg  [31:0] partition_mask;          // rotation mask of each partition over the ports
   reg  [31:0] port_mask;               // rotation mask of each port over the partitions
 
@@ -46,10 +48,12 @@ module egress_allocator (
 
   // PARTITION CHOICE
   // Each partition asks for one port, so two ports never pick the same
-  // partition and the port choices run in parallel.
+  // partition and the port choices run in parallel. Until the first software
+  // commit after a core reset the partitions' active maps are their reset
+  // maps, so nothing is granted before that commit has reached them.
   always @* begin
     for (int partition = 0; partition < 8; partition = partition + 1) begin
-      candidates = ready_seen[partition*4 +: 4] & port_credit & {4{~grant_valid[partition]}};
+      candidates = ready_seen[partition*4 +: 4] & port_credit & {4{~grant_valid[partition] & grants_enabled}};
       request[partition*4 +: 4] = rotate_pick4(candidates, partition_mask[partition*4 +: 4]);
     end
   end
@@ -79,14 +83,16 @@ module egress_allocator (
   always @(posedge clk) begin
     if (!reset_n) begin
       ready_seen     <= 32'd0;
+      grants_enabled <= 1'b0;
       grant_valid    <= 8'd0;
       port_grant     <= 4'd0;
       partition_mask <= 32'd0;
       port_mask      <= 32'd0;
     end else begin
-      ready_seen  <= partition_ready;
-      grant_valid <= granted_next;
-      port_grant  <= port_grant_next;
+      ready_seen     <= partition_ready;
+      grants_enabled <= software_committed;
+      grant_valid    <= granted_next;
+      port_grant     <= port_grant_next;
       for (int partition = 0; partition < 8; partition = partition + 1) begin
         if (granted_next[partition]) begin
           partition_mask[partition*4 +: 4] <= ~((request[partition*4 +: 4] << 1) - 4'd1);

@@ -75,6 +75,10 @@ module gateway_port (
   // Credit is taken at the grant. Returned credit is summed one cycle ahead,
   // so the count sees it two cycles after the pulse or the empty slot, and
   // the late grant only picks one of two sums.
+  // The gateway is not reset with the core and still frees the entries that
+  // it held. Its pulses are ignored until software's first credit write, so
+  // that write is the whole count of free entries.
+  reg        credit_loaded;
   reg        credit_pulse;
   reg        add_pending;
   reg  [8:0] credit_increase;
@@ -89,13 +93,15 @@ module gateway_port (
 
   always @(posedge clk) begin
     if (!reset_n) begin
+      credit_loaded         <= 1'b0;
       credit_pulse          <= 1'b0;
       add_pending           <= 1'b0;
       credit_increase       <= 9'd0;
       credit_increase_taken <= 10'h3ff;
       credit_count          <= 8'd0;
     end else begin
-      credit_pulse          <= credit_in;
+      credit_loaded         <= credit_loaded | credit_add;
+      credit_pulse          <= credit_in & credit_loaded;
       add_pending           <= credit_add;
       credit_increase       <= increase_next;
       credit_increase_taken <= {1'b0, increase_next} - 10'd1;

@@ -290,6 +290,7 @@ module rideau_sched (
   wire        wake_all;
   wire [7:0]  cfg_ready;
   wire        commit_at_pairs;
+  wire        software_committed;
 
   config_pipeline configuration (
     .clk               (clk),
@@ -331,27 +332,28 @@ module rideau_sched (
   );
 
   commit_control commit (
-    .clk              (clk),
-    .reset_n          (reset_middle_n),
-    .sf_strobe        (sf_strobe),
-    .commit_request   (commit_request),
-    .cfg_ready        (cfg_ready),
-    .load_done        (load_done),
-    .acm_entered      (acm_entered),
-    .in_flight        (in_flight),
-    .dirty_any        (dirty_any),
-    .commit_issue     (commit_issue),
-    .commit_pending   (commit_pending),
-    .load_in_progress (load_in_progress),
-    .acm_waiting      (acm_waiting),
-    .software_commits (software_commits),
-    .capacity_commits (capacity_commits),
-    .load_start       (load_start),
-    .load_enable      (load_enable),
-    .acm_enable       (acm_enable),
-    .wake_all         (wake_all),
-    .copy_active      (copy_active),
-    .commit_at_pairs  (commit_at_pairs)
+    .clk                (clk),
+    .reset_n            (reset_middle_n),
+    .sf_strobe          (sf_strobe),
+    .commit_request     (commit_request),
+    .cfg_ready          (cfg_ready),
+    .load_done          (load_done),
+    .acm_entered        (acm_entered),
+    .in_flight          (in_flight),
+    .dirty_any          (dirty_any),
+    .commit_issue       (commit_issue),
+    .commit_pending     (commit_pending),
+    .load_in_progress   (load_in_progress),
+    .acm_waiting        (acm_waiting),
+    .software_commits   (software_commits),
+    .capacity_commits   (capacity_commits),
+    .load_start         (load_start),
+    .load_enable        (load_enable),
+    .acm_enable         (acm_enable),
+    .wake_all           (wake_all),
+    .copy_active        (copy_active),
+    .commit_at_pairs    (commit_at_pairs),
+    .software_committed (software_committed)
   );
 
   // SOUTH END CAP
@@ -371,15 +373,16 @@ module rideau_sched (
   wire [3:0]   gw_credit = {gw3_credit, gw2_credit, gw1_credit, gw0_credit};
 
   egress_allocator allocator (
-    .clk             (clk),
-    .reset_n         (reset_south_n),
-    .partition_ready (partition_ready),
-    .port_credit     (port_credit),
-    .port_grant_next (port_grant_next),
-    .port_grant      (port_grant),
-    .port_partition  (port_partition),
-    .grant_valid     (grant_valid),
-    .grant_gateway   (grant_gateway)
+    .clk                (clk),
+    .reset_n            (reset_south_n),
+    .partition_ready    (partition_ready),
+    .port_credit        (port_credit),
+    .software_committed (software_committed),
+    .port_grant_next    (port_grant_next),
+    .port_grant         (port_grant),
+    .port_partition     (port_partition),
+    .grant_valid        (grant_valid),
+    .grant_gateway      (grant_gateway)
   );
 
   genvar port;
