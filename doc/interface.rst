@@ -52,6 +52,9 @@ A core reset alone (``rst_n`` low, ``presetn`` high):
   about 4 cycles after ``cls_ready`` rises. A classifier transfer taken in the
   first two cycles after ``rst_n`` falls is dropped by the reset, like every
   other descriptor held in the design;
+* ignores ``acm_valid`` and ``sf_strobe``. After ``rst_n`` rises they are
+  still ignored at the first four ``clk`` edges and taken from the sixth. The
+  fifth edge takes them or not, as the synchronizer resolves;
 * makes every APB access that is started, or still waits on the core, while
   the core is in reset complete with ``pslverr`` high and no effect.
 
@@ -189,12 +192,12 @@ Each beam may hold up to ``OCC_CAP`` descriptors (default 128). ``cls_hold[b]``
 is high while beam ``b`` holds ``OCC_CAP - 32`` or more descriptors, or while
 the pool of its partition has 32 or fewer free slots, or during a core reset.
 A slot reserved as the empty tail of a queue counts as used.
-The classifier must send no descriptor of beam ``b`` from the second cycle
-after it sees ``cls_hold[b]`` high. A descriptor that arrives for a beam at or
-above its cap is still stored, never dropped; the margin of 32 covers every
-descriptor that can be in flight when the flag rises. A classifier that keeps
-to this rule never sees ``cls_ready`` held low by a beam that has stopped
-draining.
+If ``cls_hold[b]`` is high in cycle ``n``, the classifier must not transfer a
+descriptor of beam ``b`` in cycle ``n+2``. A descriptor that arrives for a
+beam at or above its cap is still stored, never dropped; the margin of 32
+covers every descriptor that can be in flight when the flag rises. A
+classifier that keeps to this rule never sees ``cls_ready`` held low by a
+beam that has stopped draining.
 
 Gateway ports
 -------------
@@ -237,7 +240,8 @@ An ACM update sets the beam's MODCOD index and recomputes its capacity from
 the efficiency table and the beam's symbol rate. The new capacity applies at a
 later superframe strobe, without any software action, as `Commit`_ describes.
 Two updates for the same beam in consecutive cycles are both taken; the later
-one wins. During a core reset ``acm_valid`` and ``sf_strobe`` are ignored.
+one wins. Both inputs are ignored during a core reset, as `Clocks and
+resets`_ gives.
 
 Commit
 ------
@@ -275,8 +279,9 @@ once the core has done the access, between 4 and 12 ``pclk`` cycles after the
 access phase begins. Reads and writes complete in the order issued. Unused
 addresses read 0 and ignore writes, without error. Registers are 32-bit
 words, so ``paddr[1:0]`` is not decoded, and no writable field lies above bit
-15, so ``pwdata[31:16]`` is ignored. A write to a read-only
-register has no effect and no error. The register block lives in the core
+15, so ``pwdata[31:16]`` is ignored. Bits outside a register's fields read
+0, and writes to them are ignored. A write to a read-only register has no
+effect and no error. The register block lives in the core
 clock domain, so every access sees the core state as it was in one core
 cycle.
 
@@ -446,12 +451,13 @@ Rules the partition keeps:
 
 * It answers every grant exactly 4 cycles after sampling it, with a
   descriptor of a beam that its active map gives to ``grant_gw`` in the cycle
-  after the grant is sampled (the decision cycle), or with an empty answer.
+  in which it samples the grant (the decision cycle), or with an empty answer.
 * A shadow register written in cycle ``n`` holds the new value from cycle
   ``n+1``. A commit sampled in cycle ``n`` makes the active registers hold the
   shadow values from cycle ``n+1``.
 * It closes its clock gate only after more than 16 consecutive cycles in
-  each of which every queue was empty, nothing was in flight, ``ready_gw``
+  each of which every queue was empty, no decision or service was in the tag
+  pipeline (a grant that finds no beam does not count), ``ready_gw``
   and every pulse output were low, every beam's shaper was settled (at its
   floor, or with capacity 0) and it sampled ``wake`` low. It opens the gate within 2 cycles of sampling ``wake``
   high, and never closes it while it samples ``wake`` high. ``awake`` is high

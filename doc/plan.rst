@@ -59,15 +59,16 @@ active capacity ``K_b`` and is then raised to at least ``-A``, with ``A`` the
 active burst allowance. This happens whether the beam is idle, backlogged or
 held by its gateway, so no credit banks up. A service adds its length to
 ``D_b``. The beam is eligible while ``D_b <= 0``. In any window of ``W`` ticks
-a beam therefore sends at most ``K_b x W + A + 16,383`` bytes. The tick is
-every second cycle, counted from the end of the core reset.
+a beam therefore sends at most ``K_b x W + A + 16,383`` bytes. The first
+tick is in cycle ``m+2``, where ``m`` is the edge at which the partition first
+samples ``rst_n`` high (section Partition reset), and a tick follows every
+second cycle after it.
 
 Grant decision. A grant for gateway ``g`` sampled in cycle ``n`` is decided
 in cycle ``n``: among the partition's beams that the active map gives to
 ``g``, that are eligible, not locked and have a servable class, the next one
 after the last beam served, in rotating order, is chosen with its candidate
-class. The decision is registered and is visible in cycle ``n+1``, which is
-the decision cycle.
+class. The decision is registered and is visible in cycle ``n+1``.
 
 Scheduler pipeline
 ------------------
@@ -193,7 +194,7 @@ Shaping
 
 Each beam's credit difference ``D_b`` is held in 29 bits, bytes with 12
 fraction bits, between ``-A`` and ``+16,383`` bytes. The tick falls in every
-second cycle, counted from the end of the partition reset, on the ungated
+second cycle from cycle ``m+2`` (section Partition reset), on the ungated
 clock. In a tick cycle ``D_b`` becomes ``max(D_b - K_b, -A)``. A service
 length is added in the first cycle that is not a tick cycle. A beam is
 eligible while ``D_b <= 0``, read from a flag one cycle behind ``D_b``. A beam
@@ -296,7 +297,7 @@ one sampled at edge ``m+2``. A transfer sampled earlier is dropped.
    * - Shadow and active registers
      - capacity 0, gateway 0, inverse weight 256, cap 128, burst 4,096
    * - Rotation pointers, last beam served, tick phase
-     - class 0, beam 7 (beam 0 first), tick in the second cycle after reset
+     - class 0, beam 7 (beam 0 first), first tick in cycle ``m+2``
    * - Clock gate
      - open
    * - ``enq_credit``, ``ready_gw``, ``deq_valid`` / ``hold_beam`` / ``awake``
