@@ -162,11 +162,17 @@ stalls without loss, and low where only margin is at stake.
    * - R-17
      - After a core reset alone, a gateway's credit count is undefined. With
        a full restart the port overruns the gateway's buffer, with zero it
-       may wait for ever.
-     - medium
-     - Each port starts at zero credits and ignores credits during reset.
-       Software loads the count over APB once the gateway has drained.
-     - Bench ``registers``, ``registers_credits_after_core_reset``
+       may wait for ever. A gateway that still drains pulses after the
+       release for entries that it held before the reset. Counted on top of
+       software's load of its free entries, those pulses let each port send
+       into a full buffer, and the descriptors are lost at the gateway.
+     - high
+     - Each port starts at zero credits and ignores ``gwN_credit`` from the
+       core reset until the first ``GW_CREDIT[N]`` write after it. Software
+       loads the free entries once the gateway has drained, and that load is
+       the whole count.
+     - Bench ``registers``, ``registers_credits_after_core_reset``; bench
+       ``resets``, ``reset_credit_from_draining_gateways``
    * - R-18
      - A partition that sleeps right after a beam sends a long descriptor
        freezes the beam's debt. After hours asleep its next descriptor waits
@@ -224,12 +230,12 @@ stalls without loss, and low where only margin is at stake.
        a core reset its active map gives gateway 0 to all its beams, while
        ``MAP_ACTIVE`` reads the top's reset map. With capacity 0 a beam is
        still eligible for its burst allowance, so a descriptor accepted
-       before that commit leaves on gateway 0 once the port has credit.
+       before that commit leaves on gateway 0 once the port has credit. A
+       rule that software commits before it loads credit does not hold this
+       off, because a gateway that still drains gives the port credit.
      - medium
-     - Software commits once after every core reset before it loads any
-       gateway credit (interface note, sections Gateway ports and Partition
-       ports, and the integration notes). Holding grants until the first
-       commit waits for the next change to the RTL, and is not in release
-       1.0.
-     - A probe in a copy of the bench (six descriptors of beams 20 and 40,
-       all on gateway 0); the bench's bring-up always commits first
+     - The egress allocator grants nothing until the first software commit
+       after a core reset is active. A commit that changes only capacities
+       does not count, since it copies the partitions' reset map again.
+     - Bench ``resets``, ``reset_no_grant_before_first_commit`` and
+       ``reset_credit_loaded_before_first_commit``

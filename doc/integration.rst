@@ -275,7 +275,10 @@ Reset        Minimum length     Effect
                                 descriptors and sets the gateway credits to 0. ``cls_ready``
                                 and ``gwN_valid`` stay low, ``cls_hold`` is all ones,
                                 ``acm_valid`` and ``sf_strobe`` are ignored, and APB accesses
-                                complete with ``pslverr`` and no effect.
+                                complete with ``pslverr`` and no effect. Afterwards the
+                                gateway ports ignore ``gwN_credit`` until the first
+                                ``GW_CREDIT[N]`` write and send nothing until the first
+                                software commit.
 ``presetn``  4 ``pclk`` cycles  returns the APB completer to idle. No register and no traffic
                                 is affected.
 ===========  =================  =============================================================
@@ -298,20 +301,19 @@ After a core reset, software brings the block up in this order:
    strobe must be running. ``CTRL.COMMIT`` reads 1 until the commit, and
    ``COMMIT_COUNT`` then counts it. While the commit is pending, writes to the
    shadow tables, ``EFFICIENCY`` or ``CTRL`` fail with ``pslverr``.
-#. Only then write ``GW_CREDIT[N]`` with the free entries of each gateway's
-   buffer, once that gateway has drained.
+#. For each gateway, once it has drained, write ``GW_CREDIT[N]`` with the
+   number of free entries in its buffer. This step may come before, during or
+   after step 2.
 
-The commit in step 2 is needed even when all reset values are kept (the
-design review, row R-24). A partition does not know its index, so until the
-first commit after a core reset its active map gives gateway 0 to all its
-beams, while ``MAP_ACTIVE`` reads the top's reset map. A beam with capacity 0
-is still eligible for its first 4,096 bytes, so a descriptor accepted before
-that commit leaves on gateway 0 as soon as gateway 0 has credit. The RTL fix,
-which holds grants in the egress allocator until the first commit, waits for
-the next change to the frozen RTL and is not in this release. The commit
-before any gateway credit therefore stands as a software rule (the interface
-note, sections Gateway ports and Partition ports). Later remaps and rate
-changes repeat steps 1 and 2 without a reset.
+No descriptor leaves until the commit of step 2 is active, even when every
+reset value is kept, because until then each partition's map gives gateway 0
+to all its beams. Descriptors accepted earlier wait in their queues. A
+gateway goes on freeing the entries that it held before the reset, and the
+port ignores those pulses until step 3, so the value written is the whole
+credit. The gateway must have drained before the write, so that no pulse
+comes near it.
+
+Later remaps and rate changes repeat steps 1 and 2 without a reset.
 
 After an APB reset alone, traffic and the registers are unchanged and no
 sequence is needed. An access in progress when ``presetn`` fell took effect

@@ -44,8 +44,11 @@ A core reset alone (``rst_n`` low, ``presetn`` high):
   reset value given below;
 * drops every descriptor held in the design, including those in the ingress
   and egress pipelines;
-* sets the four gateway credit counters to 0. Credit pulses seen during the
-  reset are ignored;
+* sets the four gateway credit counters to 0. Each port ignores
+  ``gwN_credit`` from then until the first write to ``GW_CREDIT[N]`` after the
+  reset (see `Gateway ports`_);
+* stops every gateway port until the first software commit after the reset
+  (see `Gateway ports`_);
 * holds ``cls_ready`` low and every ``gwN_valid`` low, from the third edge
   after ``rst_n`` falls (the synchronizer's depth) until 4 to 5 cycles after
   the release. ``cls_hold`` is high for all beams over the same time and falls
@@ -203,13 +206,28 @@ Gateway ports
 -------------
 
 Each gateway port carries at most one descriptor per cycle, and only while it
-has credit. The port's credit counter (8 bits) starts at 0 after a core reset.
-Software loads it by writing ``GW_CREDIT[N]`` with the number of free entries
-in the gateway's buffer, once that gateway has drained, and after the first
-commit that follows the reset (see `Partition ports`_). Each ``gwN_credit``
-pulse adds one, each descriptor sent takes one, and the count saturates at
-255. A pulse counts 2 cycles after it is sampled. The design never sends on a
-port with no credit.
+has credit. Each ``gwN_credit`` pulse adds one to the port's credit counter
+(8 bits), each descriptor sent takes one, a write to ``GW_CREDIT[N]`` adds its
+value, and the count saturates at 255. A pulse counts 2 cycles after it is
+sampled. The design never sends on a port with no credit.
+
+A gateway is not reset with the core, so it goes on freeing the entries that
+it received before a core reset, and pulses for each. The counter is 0 after
+a core reset, and the port ignores ``gwN_credit`` until the first write to
+``GW_CREDIT[N]`` after the reset, whatever value that write carries. A pulse
+sampled before the access phase of that write begins is ignored, and one
+sampled after its ``pready`` is counted. A pulse sampled in between may
+count or not.
+Software writes ``GW_CREDIT[N]`` with the number of free entries in the
+gateway's buffer once that gateway has drained, so that no pulse comes near
+the write and the counter then equals the free entries. This write may come
+before or after the first commit.
+
+After a core reset no port carries a descriptor until the first software
+commit (``CTRL.COMMIT``) after the reset is active. A commit that changes only
+capacities does not count. Descriptors accepted before that commit wait in
+their queues. If ``s`` is the edge that samples the strobe of that commit, no
+port carries a descriptor before cycle ``s+14``.
 
 A partition decides which beam serves a grant in the cycle in which it
 samples the grant, with the active map of that cycle. The descriptor is at
@@ -327,7 +345,8 @@ cycle.
      - ``GW_CREDIT[N]``
      - RW
      - 0
-     - Write: add [7:0] to port N's credit counter (saturating at 255). Read: the counter.
+     - Write: add [7:0] to port N's credit counter (saturating at 255). Read: the counter. See `Gateway ports`_
+       for the first write after a core reset.
    * - 0x040 + 4c
      - ``INV_WEIGHT[c]``
      - RW shadow
@@ -342,8 +361,7 @@ cycle.
      - ``MAP_ACTIVE[b]``
      - RO
      - b / 16
-     - [1:0] gateway of beam b as committed; the partitions use gateway 0 until the first commit after a
-       core reset (see `Partition ports`_)
+     - [1:0] gateway of beam b as committed
    * - 0x300 + 4b
      - ``RATE[b]``
      - RW shadow
@@ -441,6 +459,8 @@ Rules the top keeps:
   after reset.
 * It sends a grant to a partition at most once every two cycles, on either
   cycle parity, and only for a gateway whose ``ready_gw`` bit it saw high.
+* After a core reset it sends no grant until the first software commit has
+  reached the partitions.
 * It sends ``enq_valid``, ``cfg_valid`` or ``cfg_commit`` only while it sees
   ``awake`` high and has held ``wake`` high for at least 8 cycles, counting
   the cycle in which it decides to send.
@@ -492,9 +512,5 @@ Partition configuration addresses:
 Other addresses are ignored. After a reset every shadow and active register
 of a partition holds 0, except the cap (128), the burst allowance (4096) and
 the inverse weights (256). A partition does not know its own index, so until
-the first commit its active map gives gateway 0 to all its beams, while
-``MAP_ACTIVE`` reads the top's reset map. With capacity 0 each beam is still
-eligible for its first 4,096 bytes. A descriptor accepted before the first
-commit can therefore leave on gateway 0 whatever ``MAP_ACTIVE`` reads, if
-gateway 0 has credit. Software must commit once after every core reset
-before it loads any gateway credit, as `Gateway ports`_ requires.
+the first commit its active map gives gateway 0 to all its beams. The top
+sends it no grant before then, so that map never decides a gateway.

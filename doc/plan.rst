@@ -216,9 +216,9 @@ commit sampled in ``n`` copies every shadow register to its active register
 so that all hold the new values from ``n+1``. A commit and a write in the
 same cycle are not allowed; the commit would copy the older shadow value.
 The partition does not know its index, so its gateway registers reset to 0.
-The top loads the map of every partition at the first commit after a core
-reset. Until then every beam of a partition is on gateway 0 (see Known
-weaknesses).
+The top loads the map of every partition at the first software commit after
+a core reset and grants nothing before it (section Egress), so the reset map
+never decides a gateway.
 
 Clock gating and wake control
 -----------------------------
@@ -765,6 +765,21 @@ shows in the counter from cycle ``n+2``. An empty slot at the port in cycle
 the access. Every sum saturates at 255. The allocator grants only while the
 counter is above 0, so a port never sends without credit.
 
+A gateway is not reset with the core and goes on freeing the entries that it
+held, so after a core reset the port ignores ``gwN_credit`` until software's
+first ``GW_CREDIT[N]`` write. Otherwise each entry freed between the release
+and that write would count twice, once as a pulse and once in the value that
+software loads. If the write's add strobe reaches the port in cycle ``w``,
+pulses sampled from edge ``w+2`` on are counted.
+
+After a core reset the allocator also grants nothing until the first software
+commit is active. The commit logic raises a flag in cycle ``s+4``, when the
+top's and the partitions' active registers take the new values (``s`` is the
+edge that samples the strobe), and the allocator registers it. The first
+grant register is then visible in cycle ``s+6``, and the first descriptor
+reaches its port in cycle ``s+14``. A commit that changes only capacities
+leaves the flag low, because it copies the partitions' reset map again.
+
 With a stand-in partition that always answers, the four ports carried 400
 descriptors in 100 cycles under the contiguous map and under the map of
 gateway 0 to partitions 0 and 2, 1 to 1 and 3, 2 to 4 and 6, 3 to 5 and 7.
@@ -941,7 +956,9 @@ falls and ``F`` the first after it rises.
      - From edge ``E+2`` every top control flop holds its reset value, and
        from ``E+3`` every partition is in reset. All descriptors in the top
        are dropped, ``cls_ready`` and every ``gwN_valid`` are low,
-       ``cls_hold`` is all ones, gateway credits are 0 and ignore pulses,
+       ``cls_hold`` is all ones, gateway credits are 0 and ignore pulses
+       until the first ``GW_CREDIT`` write, nothing is granted until the
+       first software commit,
        every register takes its reset value. APB accesses that reach the
        core complete with ``pslverr`` and no effect. ``cls_ready`` rises in
        cycle ``F+4`` (``F+5`` if the synchronizer resolves late).
@@ -2178,13 +2195,3 @@ Known weaknesses
   empty pool, a spill a full cache), and the others are reset values that
   follow a flop cleared in the first cycle of a reset, choices among free
   lists, cycles that the specification leaves free, or power only.
-
-* Until the first commit after a core reset, each partition's active map gives
-  gateway 0 to all its beams while ``MAP_ACTIVE`` reads the top's reset map,
-  and a beam with capacity 0 is still eligible for its first 4,096 bytes. A
-  probe in a copy of the bench sent three descriptors each for beams 20 and 40
-  before any commit, with credit on every port, and all six left on gateway 0.
-  The interface note now requires one commit after every core reset before any
-  gateway credit is loaded, which the bench's bring-up always does. Holding
-  grants in the egress allocator until the first commit would remove the rule.
-  It waits for the next change to the RTL, which is frozen and signed off.
