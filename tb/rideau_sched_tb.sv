@@ -350,6 +350,7 @@ module rideau_sched_tb;
   int     gateway_buffered[NUM_GATEWAYS];
   int     manual_pulses[NUM_GATEWAYS];
   longint gateway_credit_budget[NUM_GATEWAYS];   // credits given less descriptors received
+  bit     credit_armed[NUM_GATEWAYS];            // a GW_CREDIT write was requested since the core reset
 
   initial
     for (int n = 0; n < NUM_GATEWAYS; n++) begin
@@ -358,6 +359,7 @@ module rideau_sched_tb;
       gateway_buffered[n] = 0;
       manual_pulses[n] = 0;
       gateway_credit_budget[n] = 0;
+      credit_armed[n] = 0;
     end
 
   task automatic gateway_receive(int port);
@@ -383,7 +385,10 @@ module rideau_sched_tb;
         manual_pulses[n]--;
         pulse = 1;
       end
-      if (pulse)
+      // A port ignores pulses until its first GW_CREDIT write after a core
+      // reset. Counting them from the request on keeps the budget an upper
+      // bound, since a pulse during the write may or may not count.
+      if (pulse && credit_armed[n])
         gateway_credit_budget[n]++;
       gw_credit[n] <= pulse;
     end
@@ -413,6 +418,7 @@ module rideau_sched_tb;
       gateway_buffered[n] = 0;
       manual_pulses[n] = 0;
       gateway_credit_budget[n] = 0;
+      credit_armed[n] = 0;
     end
   endfunction
 
@@ -671,8 +677,10 @@ module rideau_sched_tb;
     bit        refused;
     bit        settled;
     int        resets_before = core_resets;
-    if (credit_write)
+    if (credit_write) begin
       gateway_credit_budget[(address - 'h020) / 4] += data[7:0];
+      credit_armed[(address - 'h020) / 4] = 1;
+    end
     apb_transfer(1, address, data, unused, error, aborted);
     refused = apb_started_in_reset;
     settled = apb_started_settled;
@@ -939,6 +947,12 @@ module rideau_sched_tb;
     apb_write_ok(addr_gw_credit(port), count);
   endtask
 
+  // Ports fed by pulses alone get a first write of 0, from which they count.
+  task automatic arm_credit_pulses();
+    for (int n = 0; n < NUM_GATEWAYS; n++)
+      load_credits(n, 0);
+  endtask
+
   task automatic open_gateways(int delay = 2);
     for (int n = 0; n < NUM_GATEWAYS; n++) begin
       set_gateway(n, GATEWAY_SINK, delay);
@@ -1174,6 +1188,7 @@ module rideau_sched_tb;
     // queue, with one to three descriptors in it.
     begin_subtest("queues_enqueue_beside_dequeue");
     bring_up(2047);
+    arm_credit_pulses();
     set_gateway(1, GATEWAY_SINK);
     set_gateway(3, GATEWAY_SINK);
     load_credits(1, GATEWAY_CREDITS);
@@ -2886,6 +2901,7 @@ module rideau_sched_tb;
     // together with the busy class, the idle class must go first.
     begin_subtest("selection_idle_tag_wrap_every_class");
     bring_up();
+    arm_credit_pulses();
     for (int c = 0; c < MAX_CLASSES; c++)
       weights[c] = WRAP_WEIGHT;
     program_weights(weights);
@@ -3013,6 +3029,7 @@ module rideau_sched_tb;
     // backlogged when they open.
     begin_subtest("selection_close_and_heavy_tags");
     bring_up();
+    arm_credit_pulses();
     for (int round = 0; round < 3; round++) begin
       for (int c = 0; c < MAX_CLASSES; c++)
         weights[c] = round == 0 ? 8 : round == 1 ? 1 : 65535 - 3000 * c;
@@ -3170,6 +3187,7 @@ module rideau_sched_tb;
     // bank.
     begin_subtest("pool_every_slot_from_the_counter");
     bring_up(2047);
+    arm_credit_pulses();
     pool_map();
     fill_every_queue();
     check_stored(POOL_SLOTS, "from the reset counter");
