@@ -2413,8 +2413,10 @@ module rideau_sched_tb;
     read_registers_back('{addr_map(7), addr_map_active(7), addr_efficiency(9)});
     end_subtest();
 
-    // Gateway credits start at 0 after a core reset, pulses during the reset
-    // are ignored, and only loaded credits let descriptors out.
+    // Gateway credits start at 0 after a core reset. A port ignores every
+    // pulse from the reset until its first GW_CREDIT write, during the reset,
+    // after the release and after the first commit alike. A first write of 0
+    // counts as that write, and pulses add from then on.
     begin_subtest("registers_credits_after_core_reset");
     begin
       int     probe[4] = '{1, 17, 33, 49};
@@ -2434,12 +2436,15 @@ module rideau_sched_tb;
             pulse_credits(n, 30);
         end
       join
+      for (int n = 0; n < NUM_GATEWAYS; n++)
+        pulse_credits(n, 20);
       wait_ready();
+      wait_cycles(20);
       for (int n = 0; n < NUM_GATEWAYS; n++) begin
         apb_read_raw(addr_gw_credit(n), value, error);
         if (error || value != 0)
-          fail($sformatf("GW_CREDIT[%0d] reads %0d after a core reset with credit pulses during it", n, value));
-        gateway_credit_budget[n] = 0;
+          fail($sformatf("GW_CREDIT[%0d] reads %0d after a core reset with credit pulses during and after it", n,
+                         value));
       end
       apb_write_ok(addr_efficiency(0), FULL_EFFICIENCY);
       foreach (probe[i])
@@ -2449,27 +2454,42 @@ module rideau_sched_tb;
         for (int k = 0; k < 12; k++)
           send(probe[i], k % 8, 500);
       wait_sent();
-      for (int n = 0; n < NUM_GATEWAYS; n++)
+      for (int n = 0; n < NUM_GATEWAYS; n++) begin
         sent[n] = model.port_departed[n];
+        pulse_credits(n, 10);
+      end
       wait_cycles(500);
       for (int n = 0; n < NUM_GATEWAYS; n++)
         if (model.port_departed[n] != sent[n])
-          fail($sformatf("gateway %0d sent after a core reset before credits were loaded", n));
+          fail($sformatf("gateway %0d sent %0d descriptors on pulses before its first GW_CREDIT write", n,
+                         model.port_departed[n] - sent[n]));
+
+      // first write of 0, then pulses and a load
       for (int n = 0; n < NUM_GATEWAYS; n++)
-        load_credits(n, 5);
-      wait_cycles(300);
+        load_credits(n, 0);
+      wait_cycles(100);
+      for (int n = 0; n < NUM_GATEWAYS; n++) begin
+        apb_read_raw(addr_gw_credit(n), value, error);
+        if (value != 0 || model.port_departed[n] != sent[n])
+          fail($sformatf("gateway %0d reads %0d and sent %0d descriptors after a first write of 0", n, value,
+                         model.port_departed[n] - sent[n]));
+        pulse_credits(n, 5);
+      end
+      wait_cycles(200);
       for (int n = 0; n < NUM_GATEWAYS; n++) begin
         if (model.port_departed[n] != sent[n] + 5)
-          fail($sformatf("gateway %0d sent %0d descriptors on 5 loaded credits", n, model.port_departed[n] - sent[n]));
+          fail($sformatf("gateway %0d sent %0d descriptors on 5 pulses after its first write", n,
+                         model.port_departed[n] - sent[n]));
         apb_read_raw(addr_gw_credit(n), value, error);
         if (value != 0)
-          fail($sformatf("GW_CREDIT[%0d] reads %0d with its 5 credits used", n, value));
-        pulse_credits(n, 3);
+          fail($sformatf("GW_CREDIT[%0d] reads %0d with its 5 pulsed credits used", n, value));
+        load_credits(n, 3);
       end
       wait_cycles(200);
       for (int n = 0; n < NUM_GATEWAYS; n++)
         if (model.port_departed[n] != sent[n] + 8)
-          fail($sformatf("gateway %0d sent %0d descriptors on 8 credits", n, model.port_departed[n] - sent[n]));
+          fail($sformatf("gateway %0d sent %0d descriptors on 5 pulses and 3 loaded credits", n,
+                         model.port_departed[n] - sent[n]));
       release_gateways();
       for (int n = 0; n < NUM_GATEWAYS; n++)
         load_credits(n, 20);
