@@ -151,6 +151,7 @@ module rideau_sched_tb;
 
   // RESULTS
   int    errors = 0;
+  int    error_lines = 40;            // errors printed, and at least the first 10 of each subtest
   int    passed = 0;
   int    failed = 0;
   int    subtest_errors = 0;
@@ -159,7 +160,7 @@ module rideau_sched_tb;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 40)
+    if (errors <= error_lines || errors - subtest_errors <= 10)
       $display("ERROR at %0.1f ns, cycle %0d [%s] %s", $realtime, cycle, subtest_name, message);
   endfunction
 
@@ -340,9 +341,16 @@ module rideau_sched_tb;
   // GATEWAY MODELS
   // A sink frees each entry a few cycles after it arrives; a stalled
   // gateway keeps them until it is released; a manual one frees on request.
+  // A buffering one holds 16 entries and frees about one every 20 cycles.
+  // Like a real gateway it is not reset with the core, so it keeps freeing
+  // and pulsing through a core reset and after it.
   localparam int GATEWAY_MANUAL = 0;
   localparam int GATEWAY_SINK   = 1;
   localparam int GATEWAY_STALL  = 2;
+  localparam int GATEWAY_BUFFER = 3;
+
+  localparam int GATEWAY_ENTRIES     = 16;
+  localparam int GATEWAY_FREE_CYCLES = 20;
 
   int     gateway_mode[NUM_GATEWAYS];
   int     gateway_delay[NUM_GATEWAYS];
@@ -351,6 +359,8 @@ module rideau_sched_tb;
   int     manual_pulses[NUM_GATEWAYS];
   longint gateway_credit_budget[NUM_GATEWAYS];   // credits given less descriptors received
   bit     credit_armed[NUM_GATEWAYS];            // a GW_CREDIT write was requested since the core reset
+  int     gateway_held[NUM_GATEWAYS];            // entries of a buffering gateway
+  int     gateway_free_wait[NUM_GATEWAYS];
 
   initial
     for (int n = 0; n < NUM_GATEWAYS; n++) begin
@@ -360,6 +370,8 @@ module rideau_sched_tb;
       manual_pulses[n] = 0;
       gateway_credit_budget[n] = 0;
       credit_armed[n] = 0;
+      gateway_held[n] = 0;
+      gateway_free_wait[n] = 0;
     end
 
   task automatic gateway_receive(int port);
@@ -370,6 +382,12 @@ module rideau_sched_tb;
     end
     if (gateway_mode[port] == GATEWAY_SINK)
       gateway_due[port].push_back(cycle + gateway_delay[port]);
+    else if (gateway_mode[port] == GATEWAY_BUFFER) begin
+      if (gateway_held[port] >= GATEWAY_ENTRIES)
+        fail($sformatf("gateway %0d sent into a full buffer of %0d entries", port, GATEWAY_ENTRIES));
+      else
+        gateway_held[port]++;
+    end
     else
       gateway_buffered[port]++;
   endtask
@@ -377,7 +395,16 @@ module rideau_sched_tb;
   task automatic drive_gateways();
     for (int n = 0; n < NUM_GATEWAYS; n++) begin
       bit pulse = 0;
-      if (gateway_mode[n] == GATEWAY_SINK && gateway_due[n].size() > 0 && gateway_due[n][0] <= cycle) begin
+      if (gateway_mode[n] == GATEWAY_BUFFER) begin
+        if (gateway_free_wait[n] > 0)
+          gateway_free_wait[n]--;
+        else if (gateway_held[n] > 0) begin
+          gateway_held[n]--;
+          gateway_free_wait[n] = random_range(GATEWAY_FREE_CYCLES - 5, GATEWAY_FREE_CYCLES + 5) - 1;
+          pulse = 1;
+        end
+      end
+      else if (gateway_mode[n] == GATEWAY_SINK && gateway_due[n].size() > 0 && gateway_due[n][0] <= cycle) begin
         void'(gateway_due[n].pop_front());
         pulse = 1;
       end
@@ -395,6 +422,8 @@ module rideau_sched_tb;
   endtask
 
   task automatic set_gateway(int port, int mode, int delay = 2);
+    gateway_buffered[port] += gateway_held[port];
+    gateway_held[port] = 0;
     if (mode == GATEWAY_SINK) begin
       for (int i = 0; i < gateway_buffered[port]; i++)
         gateway_due[port].push_back(cycle + delay + i);
@@ -403,6 +432,10 @@ module rideau_sched_tb;
     else if (gateway_mode[port] == GATEWAY_SINK) begin
       gateway_buffered[port] += gateway_due[port].size();
       gateway_due[port].delete();
+    end
+    if (mode == GATEWAY_BUFFER) begin
+      gateway_held[port] = gateway_buffered[port];
+      gateway_buffered[port] = 0;
     end
     gateway_mode[port] = mode;
     gateway_delay[port] = delay;
@@ -434,6 +467,7 @@ module rideau_sched_tb;
   longint release_edge = -1;
   bit     ready_since_release = 1;
   int     core_resets = 0;
+  longint first_port_cycle = -1;             // first descriptor at a port since the bench cleared it
 
   always @(posedge clk) begin
     bit quiet;
@@ -482,6 +516,8 @@ module rideau_sched_tb;
         if (gw_valid[n] === 1'b1) begin
           model.depart(n, gw_data[n], cycle - 1);
           gateway_receive(n);
+          if (first_port_cycle < 0)
+            first_port_cycle = cycle - 1;
         end
     collect_model_messages();
 
@@ -926,7 +962,8 @@ module rideau_sched_tb;
     random_on = 0;
     directed.delete();
     for (int n = 0; n < NUM_GATEWAYS; n++)
-      set_gateway(n, GATEWAY_MANUAL);
+      if (gateway_mode[n] != GATEWAY_BUFFER)
+        set_gateway(n, GATEWAY_MANUAL);
     if (release_parity < 0)
       reset_both(RESET_CYCLES + random_below(4), APB_RESET_CYCLES + random_below(2));
     else
@@ -2583,6 +2620,75 @@ module rideau_sched_tb;
     end
   endtask
 
+  // GATEWAY BUFFERS ACROSS A CORE RESET
+  localparam int STROBE_PERIOD           = 300;
+  localparam int FIRST_PORT_AFTER_STROBE = 14;   // first commit's strobe edge to the first descriptor at a port
+
+  function automatic int gateway_entries_held();
+    int total = 0;
+    for (int n = 0; n < NUM_GATEWAYS; n++)
+      total += gateway_held[n];
+    return total;
+  endfunction
+
+  task automatic wait_gateways_drained();
+    `WAIT_FOR(gateway_entries_held() == 0, 2000, "the gateways to free every entry")
+  endtask
+
+  // Bring-up as software does it, with each port loaded with its gateway's
+  // 16 free entries, then traffic on every beam until the buffers hold the
+  // given number of entries, then a core reset alone. The classifier is
+  // quiet from the cycle before the reset.
+  task automatic reset_with_full_buffers(int level);
+    wait_gateways_drained();
+    bring_up();
+    for (int n = 0; n < NUM_GATEWAYS; n++) begin
+      set_gateway(n, GATEWAY_BUFFER);
+      load_credits(n, GATEWAY_ENTRIES);
+    end
+    traffic_on('1);
+    `WAIT_FOR(gateway_entries_held() >= level, 2000, $sformatf("the gateways to hold %0d entries", level))
+    traffic_off();
+    offering = 0;
+    $display("gateways hold %0d entries when rst_n falls", gateway_entries_held());
+    core_reset(RESET_CYCLES);
+    first_port_cycle = -1;
+  endtask
+
+  // Three descriptors for every beam, 200 cycles apart, within the 4,096
+  // bytes that a beam of capacity 0 may send.
+  task automatic send_every_beam_from(longint start);
+    for (int round = 0; round < 3; round++)
+      for (int b = 0; b < NUM_BEAMS; b++)
+        send(b, random_below(MAX_CLASSES), random_range(64, 1000), 0, start + 200 * round);
+  endtask
+
+  // The request starts in the first cycle after the release. The core may
+  // refuse an access while it comes out of reset, so it is repeated until
+  // it is taken.
+  task automatic commit_at_release();
+    bit error = 1;
+    @(tick);
+    for (int tries = 0; tries < 4 && error; tries++)
+      apb_write(ADDR_CTRL, 1, error);
+    if (error)
+      fail("CTRL.COMMIT refused four times after the core reset");
+  endtask
+
+  // Strobes every 300 cycles from the given cycle on until the pending
+  // commit is taken.
+  task automatic strobe_until_committed(longint first_strobe, output longint sample_edge);
+    bit     committed = 0;
+    longint next_strobe = first_strobe;
+    for (int i = 0; i < 6 && !committed; i++) begin
+      wait_until_cycle(next_strobe - 2);
+      strobe_pending_commit(committed, sample_edge);
+      next_strobe = sample_edge + STROBE_PERIOD;
+    end
+    if (!committed)
+      fail("the first commit after the core reset was not taken at six strobes");
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     bit        error;
@@ -2757,6 +2863,91 @@ module rideau_sched_tb;
     wait_cycles(1500);
     traffic_off();
     wait_drained();
+    end_subtest();
+
+    // The gateways keep freeing the entries that they held at the core reset
+    // and pulse for each one, during the reset and after it. Software loads
+    // every port with its gateway's 16 free entries once the gateway has
+    // drained, and no pulse may count on top of that load.
+    begin_subtest("reset_credit_from_draining_gateways");
+    reset_with_full_buffers(63);
+    wait_ready();
+    apb_write_ok(addr_efficiency(0), FULL_EFFICIENCY);
+    program_rates(FULL_RATE);
+    commit_known();
+    wait_gateways_drained();
+    for (int n = 0; n < NUM_GATEWAYS; n++) begin
+      apb_read_raw(addr_gw_credit(n), value, error);
+      if (error || value != 0)
+        fail($sformatf("GW_CREDIT[%0d] reads %0d after the core reset and the first commit, before its first write",
+                       n, value));
+    end
+    for (int n = 0; n < NUM_GATEWAYS; n++)
+      load_credits(n, GATEWAY_ENTRIES);
+    for (int n = 0; n < NUM_GATEWAYS; n++) begin
+      apb_read_raw(addr_gw_credit(n), value, error);
+      if (error || value != GATEWAY_ENTRIES)
+        fail($sformatf("GW_CREDIT[%0d] reads %0d after its first write of %0d", n, value, GATEWAY_ENTRIES));
+    end
+    traffic_on('1, 1000, 64, 1500, 0, 0, 2);
+    wait_cycles(600);
+    traffic_off();
+    wait_drained();
+    end_subtest();
+
+    // After a core reset nothing is granted before the first software commit.
+    // Software keeps every reset value, commits at once after the release,
+    // with strobes every 300 cycles, and loads no credit, so nothing may
+    // leave. Once the gateways have drained the ports are loaded and every
+    // descriptor leaves.
+    begin_subtest("reset_no_grant_before_first_commit");
+    begin
+      longint release_cycle;
+      longint sample_edge;
+      longint departed_before;
+      reset_with_full_buffers(59);
+      release_cycle = cycle;
+      departed_before = model.departed_total;
+      send_every_beam_from(release_cycle);
+      commit_at_release();
+      strobe_until_committed(release_cycle + STROBE_PERIOD, sample_edge);
+      $display("first commit after the core reset at the strobe sampled %0d cycles after the release",
+               sample_edge - release_cycle);
+      wait_until_cycle(sample_edge + FIRST_PORT_AFTER_STROBE + 100);
+      if (model.departed_total != departed_before)
+        fail($sformatf("%0d descriptors left with no credit loaded since the core reset, the first in cycle %0d, commit strobe at edge %0d",
+                       model.departed_total - departed_before, first_port_cycle, sample_edge));
+      wait_gateways_drained();
+      for (int n = 0; n < NUM_GATEWAYS; n++)
+        load_credits(n, GATEWAY_ENTRIES);
+      wait_sent();
+      wait_drained();
+    end
+    end_subtest();
+
+    // The same, with every port loaded once its gateway has drained and
+    // before the commit, whose first strobe comes 300 cycles after the loads.
+    // No port may carry a descriptor before cycle s+14 of the commit's strobe
+    // edge s, and each one leaves on its beam's gateway in MAP_ACTIVE, b/16.
+    begin_subtest("reset_credit_loaded_before_first_commit");
+    begin
+      longint sample_edge;
+      reset_with_full_buffers(59);
+      send_every_beam_from(cycle);
+      commit_at_release();
+      wait_gateways_drained();
+      for (int n = 0; n < NUM_GATEWAYS; n++)
+        load_credits(n, GATEWAY_ENTRIES);
+      strobe_until_committed(cycle + STROBE_PERIOD, sample_edge);
+      read_registers_back('{addr_map_active(0), addr_map_active(16), addr_map_active(32), addr_map_active(63)});
+      if (first_port_cycle >= 0 && first_port_cycle < sample_edge + FIRST_PORT_AFTER_STROBE)
+        fail($sformatf("gateway port carried a descriptor in cycle %0d, before cycle %0d of the first commit's strobe",
+                       first_port_cycle, sample_edge + FIRST_PORT_AFTER_STROBE));
+      wait_sent();
+      wait_drained();
+      $display("first descriptor after the core reset at its port %0d cycles after the edge that sampled the commit's strobe",
+               first_port_cycle - sample_edge);
+    end
     end_subtest();
   endtask
 
@@ -3544,6 +3735,7 @@ module rideau_sched_tb;
     int seed;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    void'($value$plusargs("error_lines=%d", error_lines));
     if ($value$plusargs("seed=%d", seed))
       random_state ^= 64'(seed) * 64'h9E3779B97F4A7C15;
     $display("test %s, clk %0.3f ns, pclk %0.3f ns", test_name, clk_period_ns, pclk_period_ns);
