@@ -2949,6 +2949,43 @@ module rideau_sched_tb;
                first_port_cycle - sample_edge);
     end
     end_subtest();
+
+    // A capacity-only commit from an ACM update is not the first commit, so
+    // with the ports loaded nothing leaves until the software commit after it.
+    begin_subtest("reset_capacity_commit_grants_nothing");
+    begin
+      longint sample_edge;
+      longint departed_before;
+      wait_gateways_drained();
+      core_reset(RESET_CYCLES);
+      first_port_cycle = -1;
+      departed_before = model.departed_total;
+      wait_ready();
+      for (int n = 0; n < NUM_GATEWAYS; n++)
+        load_credits(n, GATEWAY_ENTRIES);
+      for (int b = 0; b < NUM_BEAMS; b++)
+        send(b, b % MAX_CLASSES, random_range(64, 1000));
+      apb_write_ok(addr_efficiency(1), FULL_EFFICIENCY);
+      acm_updates(5, 1);
+      wait_cycles(STROBE_PERIOD);
+      strobe_only();
+      wait_cycles(40);
+      apb_read_raw(ADDR_COMMIT_COUNT, value, error);
+      if (error || value != 32'h0001_0000)
+        fail($sformatf("COMMIT_COUNT reads %h after an ACM update's strobe, expected one capacity-only commit", value));
+      registers.capacity_commits = 1;
+      wait_cycles(100);
+      if (model.departed_total != departed_before)
+        fail($sformatf("%0d descriptors left after a capacity-only commit, before any software commit, the first in cycle %0d",
+                       model.departed_total - departed_before, first_port_cycle));
+      apb_write_ok(ADDR_CTRL, 1);
+      strobe_until_committed(cycle + STROBE_PERIOD, sample_edge);
+      if (first_port_cycle >= 0 && first_port_cycle < sample_edge + FIRST_PORT_AFTER_STROBE)
+        fail($sformatf("gateway port carried a descriptor in cycle %0d, before cycle %0d of the first software commit's strobe",
+                       first_port_cycle, sample_edge + FIRST_PORT_AFTER_STROBE));
+      wait_drained();
+    end
+    end_subtest();
   endtask
 
   // SELECTION
