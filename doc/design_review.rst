@@ -237,5 +237,6 @@ stalls without loss, and low where only margin is at stake.
      - The egress allocator grants nothing until the first software commit
        after a core reset is active. A commit that changes only capacities
        does not count, since it copies the partitions' reset map again.
-     - Bench ``resets``, ``reset_no_grant_before_first_commit`` and
-       ``reset_credit_loaded_before_first_commit``
+     - Bench ``resets``, ``reset_no_grant_before_first_commit``,
+       ``reset_credit_loaded_before_first_commit`` and
+       ``reset_capacity_commit_grants_nothing``
