@@ -15,19 +15,19 @@ rideau_sched,bench_idle_start_ns,32218.3
 rideau_sched,bench_ingress_alternate_per_kcycle,1000
 rideau_sched,bench_ingress_contiguous_per_kcycle,1000
 rideau_sched,bench_ingress_per_kcycle,1000
-rideau_sched,cell_area_um2,6332.36
+rideau_sched,cell_area_um2,6479.77
 rideau_sched,core_area_um2,145527
 rideau_sched,die_area_um2,149354
 rideau_sched,excepted_endpoints,264
 rideau_sched,exceptions,10
-rideau_sched,hold_slack_ns,0.01548
+rideau_sched,hold_slack_ns,0.011191
 rideau_sched,max_delays_ns,1.111
 rideau_sched,period_ns,1.111
-rideau_sched,power_mw,267.729
-rideau_sched,setup_slack_ns,0.084671
-rideau_sched,synth_cells,22623
-rideau_sched,timed_endpoints,44830
-rideau_sched,wire_length_um,538580
+rideau_sched,power_mw,268.197
+rideau_sched,setup_slack_ns,0.073798
+rideau_sched,synth_cells,22644
+rideau_sched,timed_endpoints,44856
+rideau_sched,wire_length_um,510553
 sched_part,bench_class7_share_permille,148
 sched_part,bench_cycles,30557
 sched_part,bench_egress_alternate_per_kcycle,4000
