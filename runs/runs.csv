@@ -47,3 +47,11 @@ review-6,sched_part,2026-12-26,6_final,,,,,,,,b39a049
 review-6,rideau_sched,2026-12-26,6_final,,,,,,,,0b6518a
 signoff-full-4,sched_part,2026-12-26,6_final,22.1,0.0,10.7,1,0,7411,30046,b39a049
 signoff-full-4,rideau_sched,2026-12-26,6_final,76.7,0.0,17.0,4,0,114740,44983,0b6518a
+reset-credit-1,rideau_sched,2026-12-27,bench,,,,,,,,da561ab
+signoff-full-5,sched_part,2026-12-27,6_final,22.1,0.0,10.7,1,0,7411,30046,b39a049
+signoff-full-5,rideau_sched,2026-12-27,6_final,62.0,0.0,11.9,63,0,114888,44834,da561ab
+crosstalk-4,rideau_sched,2026-12-27,6_final,62.0,0.0,11.9,63,0,114888,44834,da561ab
+signoff-full-6,sched_part,2026-12-27,6_final,22.1,0.0,10.7,1,0,7411,30046,b39a049
+signoff-full-6,rideau_sched,2026-12-27,6_final,62.0,0.0,11.9,63,0,114888,44834,da561ab
+signoff-full-7,sched_part,2026-12-27,6_final,22.1,0.0,10.7,1,0,7411,30046,b39a049
+signoff-full-7,rideau_sched,2026-12-27,6_final,62.0,0.0,11.9,63,0,114888,44834,da561ab
