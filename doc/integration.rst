@@ -12,9 +12,11 @@ block with its partitions merged. Ports and registers are given in the
 Rideau-SCHED interface note, and the floorplan, clocking and budgets in the
 Rideau-SCHED plan.
 
-This is release 1.0. Both levels passed sign-off with the release bars in
-run ``signoff-full-4``, built from commit 2f31c33 with the RTL frozen at
-commit 0b6518a. Each figure
+This is release 1.1. Both levels passed sign-off with the release bars in
+run ``signoff-full-7``, built from commit 9e5bf90. Release 1.1 changes the
+top's RTL for the gateway credit and the first grant after a core reset
+(interface note, section Gateway ports), and the top was laid out again. The
+partition's design is that of release 1.0. Each figure
 below names the run that made it. Figures that rest on the typical-only SRAM
 views or on the assumed SRAM power are marked as estimates.
 
@@ -23,8 +25,8 @@ Hand-off files
 
 The hand-off views are gathered in ``build/handoff``. ``make`` builds them,
 because ``handoff`` is the default goal, and ``make signoff`` builds them as
-its last step. The files of release 1.0 were built and read back in run
-``signoff-full-4``. In the table, ``LEVEL`` stands for ``sched_part`` or
+its last step. The files of release 1.1 were built and read back in run
+``signoff-full-7``. In the table, ``LEVEL`` stands for ``sched_part`` or
 ``rideau_sched``, and a file that only one level has says so.
 
 .. list-table::
@@ -92,14 +94,15 @@ Notes on reading them:
 * The top's timing models leave out the bounds between ``clk`` and ``pclk``
   (``set_max_delay`` between the clocks), which a timing model cannot carry.
   Unused inputs (``cls_data[16:0]``, the reserved bits) have no check in them.
-* The partition's netlist, SPEF and views in ``signoff-full-4`` are those of
-  ``final-4``, and the top's those of ``crosstalk-3``, byte for byte.
+* The partition's RTL, flow and constraints are those of release 1.0, and its
+  layout gives the same sign-off figures. The top's netlist and SPEF in
+  ``signoff-full-7`` are those measured in ``crosstalk-4``, byte for byte.
 
 Placing the partition
 ---------------------
 
 The partition is 94.878 x 142.56 um, with a core of 92.718 x 140.4 um. The
-routed top of ``signoff-full-4`` places its copies as below. Pair 0 is at the
+routed top of ``signoff-full-7`` places its copies as below. Pair 0 is at the
 north end, and partition ``p`` serves beams ``8p`` to ``8p+7``.
 
 ========  ======================  ======================  ====================================
@@ -122,7 +125,7 @@ Pair row  West copy (R0)          East copy (MY)          Lower-left corners (um
 * Each pair row's lower edge lies on a row boundary that is also on the M4
   pitch, so the pins land on M4 tracks. This leaves channels of 8.64 to
   10.8 um between the pair rows (limit 12 um). Their rows are cut back to the
-  spine, and they hold no cells (``signoff-full-4``).
+  spine, and they hold no cells (``signoff-full-7``).
 * The abstract obstructs the whole outline on M1 to M6 and on the six
   threshold-voltage layers. The top routes its signals on M2 to M7, so over
   a partition only M7 carries them. The abstract has no SYMMETRY statement.
@@ -134,7 +137,7 @@ crosses them with M7 straps (0.544 um wide, 10.8 um pitch) through V6 arrays
 at a cut pitch of 0.078 um, because the default arrays break the kit's
 spacing rules. The M7 straps join the top's M8 and M9 mesh (1.6 um straps at
 21.6 um), whose M9 straps carry the bumps. The grid checks of sign-off
-passed at both levels (``signoff-full-4``).
+passed at both levels (``signoff-full-7``).
 
 The pins of the top are placed by interface, and its supply pins are on M9:
 
@@ -175,18 +178,18 @@ input and output, min  0             0             +41.9 ps hold at FF, ``slice[
 =====================  ============  ============  ========================================================
 
 In the shift mode (10 ns) the same shares give 6.5 ns and 7.0 ns. Flat timing
-on the new budgets gave the worst slacks below (``signoff-full-4``). It
+on the new budgets gave the worst slacks below (``signoff-full-7``). It
 links both routed netlists with their parasitics and times all eight copies
 under the top's functional constraints, setup at SS and hold at FF.
 
 =============================================  =========  ========
 Path class                                     Setup, SS  Hold, FF
 =============================================  =========  ========
-top to partition inputs                        +301.6 ps  +77.4 ps
-partition outputs to top                       +242.8 ps  +34.8 ps
+top to partition inputs                        +290.8 ps  +69.7 ps
+partition outputs to top                       +272.5 ps  +38.1 ps
 inside a partition, alike in all eight copies  +22.3 ps   +14.4 ps
-partition to partition (scan)                  +463.2 ps  +88.7 ps
-top only                                       +77.0 ps   +15.3 ps
+partition to partition (scan)                  +483.7 ps  +88.1 ps
+top only                                       +62.7 ps   +3.1 ps
 =============================================  =========  ========
 
 The ports of the top keep the budgets of the plan, section Top ports, with
@@ -232,7 +235,7 @@ The partition's views carry its insertion delay as clock tree path arcs on
 latency of 0. The top's latency therefore adds to them. The table gives the
 rising arcs at a clock transition of 40 ps, near the top's clock slew, beside
 the mean register arrival from the partition's sign-off report
-(``signoff-full-4``).
+(``signoff-full-7``).
 
 ======  ======================  =====================  =====================
 Corner  Clock tree path (view)  Mean register arrival  Minimum period (view)
@@ -245,12 +248,12 @@ FF      94.8 to 115.4 ps        104.7 ps               673.1 ps
 The top builds one tree for each clock from LVT buffers. The eight partition
 clock pins are sinks of the ``clk`` tree beside the top's registers, and the
 tree builder balances them against the insertion delay that the views give,
-so that the partitions' registers are clocked with the top's. The 979 clock
+so that the partitions' registers are clocked with the top's. The 980 clock
 gates that synthesis put into the top are opened by ``scan_en`` in shift. In
-``signoff-full-4`` the top's mean ``clk`` arrival was 441.1 ps at SS,
-327.2 ps at TT and 262.6 ps at FF, and its mean ``pclk`` arrival 146.7 ps at
-SS. The skew was 50.6 ps, the slew 44.4 ps at TT, and the skew of the top's
-516 ``clk`` port registers 21.3 ps at SS (limit 55.6 ps).
+``signoff-full-7`` the top's mean ``clk`` arrival was 411.7 ps at SS,
+303.4 ps at TT and 241.8 ps at FF, and its mean ``pclk`` arrival 165.2 ps at
+SS. The skew was 33.9 ps, the slew 38.8 ps at TT, and the skew of the top's
+516 ``clk`` port registers 14.3 ps at SS (limit 55.6 ps).
 
 APB accesses cross between the clocks on a request and acknowledge handshake
 with two-flop synchronizers. Address, write data and read data are held while
@@ -258,7 +261,7 @@ the request is up. Each direction is bounded to one functional core period
 with ``set_max_delay -ignore_clock_latency`` and has no hold check. Only the 27
 access flops and the first flop of the request synchronizer are timed against
 that bound. Sign-off's crossing check passed on its 66 crossings
-(``signoff-full-4``).
+(``signoff-full-7``).
 
 Resets
 ------
@@ -347,12 +350,12 @@ Chains   Shift clock  Flops a chain   Contents
   yet in the hand-off folder.
 
 Our scan check shifted through all chains of both routed netlists in
-``signoff-full-4``. The partition has 8 chains of 646 to 647 flops, 5,173 in
-all. The top has 16 chains of 64 to 5,176 flops, 51,494 in all, with the
+``signoff-full-7``. The partition has 8 chains of 646 to 647 flops, 5,173 in
+all. The top has 16 chains of 64 to 5,176 flops, 51,500 in all, with the
 partitions replaced by a shift model of their chains. That model cannot show
 in which order the eight copies are threaded. No capture patterns were
 generated. In flat hold at FF the scan links between partitions keep
-+88.7 ps (``signoff-full-4``).
++88.1 ps (``signoff-full-7``).
 
 Power
 -----
@@ -369,7 +372,7 @@ compares it with the routed grid. The IR run feeds each bump at nine points
 2 um apart across its width, 810 points a rail.
 
 The static drop below assumes ideal supplies at the partition's M6 pins and
-at the bumps (``signoff-full-4``). It is an estimate, because the SRAM power
+at the bumps (``signoff-full-7``). It is an estimate, because the SRAM power
 is assumed. The package and the chip's grid above the bumps are not in it.
 
 ========================  ================  ================  =====
@@ -379,9 +382,9 @@ partition                 0.219% (1.53 mV)  0.188% (1.32 mV)  0.3%
 top, partitions included  2.037% (14.3 mV)  2.049% (14.3 mV)  2.7%
 ========================  ================  ================  =====
 
-On the workload at TT, sign-off reads 32.6 mW for a partition and 267.7 mW
+On the workload at TT, sign-off reads 32.6 mW for a partition and 268.2 mW
 for the whole design, with each partition counted at its 32.6 mW
-(``signoff-full-4``, estimates).
+(``signoff-full-7``, estimates).
 
 Idle power is the standard-cell power of the workload's idle window as a
 share of its full-load window. It comes from gate-level runs of the workload
@@ -391,12 +394,12 @@ is 15%.
 ============  ========  =========  =====  ==================
 Scope         Idle      Full load  Share  Run
 ============  ========  =========  =====  ==================
-partition 0   0.210 mW  9.620 mW   2.18%  ``signoff-full-4``
-whole design  5.588 mW  87.744 mW  6.37%  ``signoff-full-4``
+partition 0   0.210 mW  9.620 mW   2.18%  ``signoff-full-7``
+whole design  5.664 mW  88.205 mW  6.42%  ``signoff-full-7``
 ============  ========  =========  =====  ==================
 
 In the same windows the SRAMs draw 0.644 of 15.213 mW in partition 0 and
-5.156 of 121.701 mW in the whole design (``signoff-full-4``, estimates). Most
+5.156 of 121.701 mW in the whole design (``signoff-full-7``, estimates). Most
 of what the whole design draws at idle is the top's clock tree above its clock
 gates and leakage (``checks-5``).
 
@@ -413,41 +416,42 @@ Estimates and open checks
   DRC and LVS took them as their LEF pins.
 * Sign-off's DRC draws a sample of windows, 36 of the partition's 150 and 309
   of the top's 1,541, the same on every run, and it was clean in
-  ``signoff-full-4``, as was a second sample of the top drawn with seed 8
+  ``signoff-full-7``, as was a second sample of the top drawn with seed 8
   beside that run. Three more samples were clean on the top's layout
   before the crosstalk fixes (``review-1``, ``review-3`` and ``review-4``),
   and the four cover 82 of the partition's windows and about 710 of the
   top's. A fault inside the
   partition can therefore first show at the top, as M4.W.3 did in
   ``signoff-top-2``. Markers in rules that stock blocks also break are not
-  judged (20,953 in the partition and 210,486 at the top, ``signoff-full-4``).
+  judged (20,953 in the partition and 208,044 at the top, ``signoff-full-7``).
 
 * Sign-off does not analyse crosstalk, and the router's own crosstalk repair
   is off at the top, because it added 15,470 buffers that no limit asks for.
   The top's signal wires lie in the spine, channels and end caps, and none
   runs over a partition. With every data net's coupling doubled at SS, ten
-  of the top's endpoints miss setup by up to 26.3 ps, and with the couplings
-  taken out hold at FF keeps +0.5 ps (run ``crosstalk-3``, the plan, section
+  of the top's endpoints miss setup by up to 28.4 ps, and with the couplings
+  taken out hold at FF keeps +0.6 ps (run ``crosstalk-4``, the plan, section
   Crosstalk at the top). That bound ignores timing windows. Coupling between
   the top's wires and the partitions' own, and crosstalk inside the
   partitions, are not analysed.
 
 * The kit has no LVS deck, so sign-off's LVS traced the GDS's metal and vias
   to the cells' pins and extracted no device. It found
-  no open net (of 28,515 in the partition and 39,280 at the top), no short
-  and no missing pin label (``signoff-full-4``). At the top the partitions
+  no open net (of 28,515 in the partition and 39,133 at the top), no short
+  and no missing pin label (``signoff-full-7``). At the top the partitions
   were traced to their pins, and only their own run checks them inside. The
   kit has no antenna rules.
 * The equivalence checker compared both levels with ``scan_en`` at 0 only,
   and not at the scan outputs. In the partition's comparison with its RTL, 7
   of 16,050 compare points rest on 20,000 random cycles and not on a proof
-  (``signoff-full-4``).
+  (``signoff-full-7``).
 * The activity for power comes from a run without cell delays, so glitch
   power is left out. One set of RC rules serves the slow and the fast corner.
-* The whole design has 285,222 cells as placed with taps and end caps, and
-  258,459 without, against the requirement of about 226,000. Synthesis gave
-  226,927. Eight partitions of 30,046 make 240,368 and the top 44,854. Most
-  of the top's growth after synthesis is 8,957 hold cells, 7,369 of them on
-  scan links between flops behind different clock gates, and 5,543 repair
-  buffers, 841 of them on ``scan_en`` (run ``cells-1``, the plan, section
-  Sizes and margins). Recovering them needs a rebuild of the top and is open.
+* The whole design has 285,202 cells as placed with taps and end caps, and
+  258,439 without, against the requirement of about 226,000. Synthesis gave
+  226,948. Eight partitions of 30,046 make 240,368 and the top 44,834
+  (``signoff-full-7``). Most of the top's growth after synthesis is 9,551
+  hold cells and 4,672 repair buffers. In ``cells-1``, on the top's layout
+  of release 1.0 before the crosstalk fixes, 7,369 of its 8,957 hold cells
+  were on scan links between flops behind different clock gates, and 841
+  repair buffers on ``scan_en`` (the plan, section Sizes and margins). Recovering them needs a rebuild of the top and is open.

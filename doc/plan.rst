@@ -1104,7 +1104,7 @@ top's tree is balanced to the partitions' insertion delay read from their
 views.
 
 The top's registers that share an enable sit behind clock gates that
-synthesis puts in (979 ICGx2 gates for 9,340 of the 10,114 registers), so
+synthesis puts in (980 ICGx2 gates for 9,341 of the 10,120 registers), so
 that the tables, the spine FIFOs and the pipeline stages take no clock edge
 while they hold. Synthesis ties each gate's test enable low, and a hook after
 the floorplan puts it on ``scan_en``, so the gates are open in shift mode.
@@ -1522,6 +1522,12 @@ through repeaters on wires of 72 to 115 um to its clock gates, and three of
 those wires couple 73% to 84% of their capacitance, more than the factor of
 1.65 assumes. The other three are two configuration lookup paths and one
 register read path, at -26.3 ps at worst.
+
+The top built from the RTL of release 1.1 takes the same hooks (run
+crosstalk-4). Ten endpoints are again below 0 with the data couplings
+doubled, at -28.4 ps at worst: five register read paths behind one address
+register and five answer registers beside pair 0. Hold with the couplings
+taken out is +0.6 ps.
 
 Not analysed
 ~~~~~~~~~~~~
@@ -1944,7 +1950,9 @@ specification, and 258,459 without taps and end caps. The release layout
 (run signoff-full-4, after the fixes of section Crosstalk at the top) has
 130 more hold cells and one load-slew buffer fewer at the top, so the top has
 44,983 cells and the whole design 285,351 (258,588 without taps and end
-caps). The partition grows by
+caps). The layout of release 1.1 (run signoff-full-7) has 285,202 cells as
+placed (258,439 without taps and end caps), with 44,834 at the top, of which
+9,551 are hold cells. The partition grows by
 18% after synthesis. The top grows by 98%, and three classes make that growth.
 They are the hold cells (8,957), the repair buffers (5,543) and the taps and
 end caps (6,907).
@@ -2074,7 +2082,7 @@ Known weaknesses
   it added 15,470 buffers that no limit asks for, and sign-off does not
   analyse crosstalk. Our own bound (section Crosstalk at the top) doubles
   every data coupling at once, and ten endpoints of the top still miss setup
-  under it by up to 26.3 ps (run crosstalk-3). Timing windows, coupling to
+  under it by up to 28.4 ps (run crosstalk-4). Timing windows, coupling to
   the partitions' own wires and crosstalk inside the partitions are not
   analysed.
 * The top's grant flops for the two north pairs sit toward the egress
