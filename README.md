@@ -113,9 +113,9 @@ Open in release 1.1:
   the first they covered 82 of the partition's windows and about 710 of the
   top's.
 - The top is 22,644 cells at synthesis against an estimate of 18,000.
-- The whole design's idle-power check takes half an hour or more (27
-  minutes alone in `signoff-full-5`, 42 beside `make ci` in
-  `signoff-full-7`), most of it in the two power reports.
+- The whole design's idle-power step of `make signoff` took 42 minutes in
+  `signoff-full-7`, with `make ci` beside it, of which the check reports
+  1,401 s, most of it in the two power reports.
 
 The plan lists the design's other known weaknesses (section Known
 weaknesses), among them the survivors of each draw of mutants with their
